@@ -21,8 +21,9 @@ help:
 
 .PHONY: pictures
 
-pictures: ## PNG pictures of the placed partition and top into runs/
+pictures: ## PNG pictures of the placed and routed partition and the placed top into runs/
 	openroad -python flow/common/layout_png.py $(BUILD)/mapbank/4_place.odb runs/mapbank_place.png 0.5
+	if [ -f $(BUILD)/mapbank/final.odb ]; then openroad -python flow/common/layout_png.py $(BUILD)/mapbank/final.odb runs/mapbank_route.png 0.5; fi
 	if [ -f $(BUILD)/top/4_place.odb ]; then openroad -python flow/common/layout_png.py $(BUILD)/top/4_place.odb runs/top_place.png 1.5; fi
 
 # ============================================================================

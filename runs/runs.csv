@@ -17,3 +17,4 @@ top_place_6,top,place,6.5,0.0,-42.7,n/a,n/a,7467.2,07370f7,routed partition view
 mapbank_route_2,sdm_mapbank,route,-2.7,-2.7,-0.9,0,12,9037,d4461d3,detailed route on mapbank_route_1; 12 M4 spacing markers at the SRAM joints; hold +2.2 at FF; 64 router passes in 133 min; 25 GB
 signoff_mapbank_1,sdm_mapbank,signoff,-2.7,-2.7,-0.5,0,12,9037,0349db8,full signoff run on mapbank_route_2 before the ECO: SIGNOFF FAIL with 24 checks passed; routing; IR 2.79% VDD 2.83% VSS; 21 slew pins; 9 unbuffered inputs; power 30.1 mW
 mapbank_place_7,sdm_mapbank,place,1.4,0,n/a,n/a,n/a,8552,5c80504,stacked SRAMs 0.54 um apart for the M4 markers of mapbank_route_2; utilization 53.0%; floorplan check passes; not routed
+mapbank_route_3,sdm_mapbank,final,3.2,0.0,4.9,0,0,9076.5,5c80504,spaced SRAMs routed clean (72 min); ECO 6 hold buffers; hold 24.2 at SS; 65468 cells; utilization 54.4%; SLVT 18.6%; 19 pins over 320 ps slew at SS; GDS and per-corner views
