@@ -55,16 +55,23 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Each partition exposes its supply on M6 straps over its whole area. M7 stays
-# free for signals there, so the M6 pins join the M9 straps by stacked vias,
-# wherever an M8 strap of the other rail leaves room.
-
+# Each partition exposes its supply on M6 straps over its whole area, on a
+# pitch of 5.4 um against the mesh's 10 um. A stack from M6 straight to M9
+# finds room only where no M8 strap of the other rail lies across the M6
+# strap, which left the points in bands 65 um apart, and the partition's own
+# drop at 2.8% (run signoff_mapbank_1). M7 straps of each rail across the
+# partition cross every M6 strap of their rail, and each M8 strap above, so
+# every crossing is a feed point. They take 11% of M7, which the top uses
+# little over the partitions.
 define_pdn_grid -name partitions -macro -cells sdm_mapbank -voltage_domains CORE \
     -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -pitch $mesh_pitch \
+    -spacing [expr {$mesh_pitch / 2 - $m7_width}] -offset $m7_offset
 add_pdn_stripe -grid partitions -layer M8 -width $mesh_width -pitch $mesh_pitch \
     -spacing $mesh_spacing -offset $mesh_offset
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
 
 pdngen -failed_via_report $reports/3_pdn_failed_vias.rpt
 

@@ -2,10 +2,13 @@
 # scan.tcl : scan flop swap and chain stitching of the top
 # ============================================================================
 # Chains 0 to 15 hold the clk registers, chain 16 the pclk registers. Chain k
-# below 16 runs from scan_in[k] through its share of the top's registers into
-# u_part(k/2) at scan_in[k%2], whose own chain comes out on scan_out[k%2] and
-# drives scan_out[k] through an AND gate with scan_en. The first stages of the synchronizers stay off the
-# chains. SDFH has only QN, so every chain inverts at each register.
+# below 16 enters u_part(k/2) at scan_in[k%2] straight from the port
+# scan_in[k], as the RTL connects them. The partition's own chain comes out
+# on scan_out[k%2] and runs through the top's share of registers for chain k,
+# ordered to end near the port, which the last of them drives through an AND
+# gate with scan_en. The partitions' inputs thus keep the RTL's nets, and
+# only the scan_out ports change. The first stages of the synchronizers stay
+# off the chains. SDFH has only QN, so every chain inverts at each register.
 
 # Instance that drives a net.
 proc net_driver {net} {
@@ -319,19 +322,25 @@ proc stitch_scan_chains {block report} {
     }
 
     set fh [open $report w]
-    puts $fh [format "%-6s %-10s %9s  %s" chain clock registers "ends in"]
+    puts $fh [format "%-6s %-10s %9s  %s" chain clock registers "route"]
     for {set chain 0} {$chain < 16} {incr chain} {
         set partition [$block findInst u_part[expr {$chain / 2}]]
         set bit       [expr {$chain % 2}]
-        set port_in   [$block findBTerm scan_in\[$chain\]]
-        set bbox      [$port_in getBBox]
-        set start     [list [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [$bbox yMin]]
-        set regs      [chain_order [dict get $groups $chain] $start]
+        set part_out  [$partition findITerm scan_out\[$bit\]]
+        set port_out  [$block findBTerm scan_out\[$chain\]]
+        set bbox      [$port_out getBBox]
+        set end       [list [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [$bbox yMin]]
+        set regs      [lreverse [chain_order [dict get $groups $chain] $end]]
+        if {[llength $regs] == 0} {
+            error "no clk register for chain $chain"
+        }
 
-        set last [stitch_chain $regs [$port_in getNet]]
-        feed_pin [$partition findITerm scan_in\[$bit\]] $last
-        drive_port_gated $block [$block findBTerm scan_out\[$chain\]] [$partition findITerm scan_out\[$bit\]]
-        puts $fh [format "%-6d %-10s %9d  %s" $chain clk [llength $regs] "[$partition getName]/scan_in\[$bit\]"]
+        if {[$part_out getNet] eq "NULL"} {
+            error "[$partition getName]/scan_out\[$bit\] has no net"
+        }
+        stitch_chain $regs [$part_out getNet]
+        drive_port_gated $block $port_out [[lindex $regs end] findITerm QN]
+        puts $fh [format "%-6d %-10s %9d  %s" $chain clk [llength $regs] "[$partition getName]/scan_out\[$bit\] to scan_out\[$chain\]"]
     }
 
     set port_in [$block findBTerm scan_in\[16\]]
