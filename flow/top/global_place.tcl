@@ -23,16 +23,17 @@ global_connect
 # Global placement
 # ----------------------------------------------------------------------------
 # The spine holds under a tenth of its area in cells, so the target density
-# only keeps clusters from piling up. At 0.60 the crossbar packed into one
-# cluster about 70 um across at the die's centre, which the global route's
-# congestion map showed as the spine's only hot spot and where the detailed
-# route's first pass went slowly (run top_grt_1). At 0.35, in routability
-# mode, the cluster spreads over more of the spine's height. Cells are small
+# only keeps clusters from piling up. At 0.60 the crossbar packs into one
+# cluster about 70 um across at the die's centre, the spine's only hot spot
+# in the global route's congestion map (run top_grt_1). A density of 0.35 in
+# routability mode spread it, but left -387 ps at global placement against
+# -168 ps, and the clock tree's repair started from -260 ps and did not get
+# through its first pass in 40 minutes (run top_place_7). Cells are small
 # against the die, so the placer's own grid of 1024 x 1024 bins is coarsened
 # to bins of about 2.5 um.
 
 set_dont_use $::env(DONT_USE_CELLS)
-global_placement -timing_driven -routability_driven -density 0.35 -bin_grid_count 256 \
+global_placement -timing_driven -density 0.60 -bin_grid_count 256 \
     -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
