@@ -23,10 +23,87 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 # The routed database is repaired on its extracted parasitics. Hold keeps a
 # smaller margin than before routing, since the parasitics are final.
 
+# A buffer or inverter counts as a port's buffer.
+proc is_port_buffer {master} {
+    return [expr {![$master isBlock] && [regexp {^(BUF|INV)} [$master getName]]}]
+}
+
+# Input ports that reach a cell other than a buffer or inverter. Hold repair
+# buffers single loads of an input, which leaves the port driving logic
+# beside its hold buffer. scan_en and test_mode are held by case analysis in
+# both modes and keep the buffer tree that placement gave them; unread inputs
+# have no load.
+proc unbuffered_inputs {block} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {scan_en test_mode}} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![is_port_buffer [[$iterm getInst] getMaster]]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+# Output ports driven by a cell other than a buffer or inverter: the last
+# register of a scan chain drives its scan_out port straight from QN.
+proc unbuffered_outputs {block} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![is_port_buffer [[$iterm getInst] getMaster]]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+# Put a buffer between an output port and the net that drove it, at the pin.
+proc buffer_output_port {block bterm} {
+    set old    [$bterm getNet]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set name   port_buf_[string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set new    [odb::dbNet_create $block ${name}_out]
+    $bterm disconnect
+    $bterm connect $new
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $new
+    set box  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 set eco_hold_margin 6.0
+set unbuffered [unbuffered_inputs $block]
+set unbuffered_out [unbuffered_outputs $block]
+puts "ECO: [llength $unbuffered] input and [llength $unbuffered_out] output ports without a buffer of their own"
+set electrical_before [report_electrical_violations]
 set misses [expr {[dict get $before setup_wns_ss] < 0.0 ||
                   [dict get $before hold_wns_ff] < $eco_hold_margin ||
-                  [dict get $before hold_wns_ss] < $eco_hold_margin}]
+                  [dict get $before hold_wns_ss] < $eco_hold_margin ||
+                  [llength $unbuffered] > 0 || [llength $unbuffered_out] > 0 ||
+                  $electrical_before > 0}]
 set drc_count 0
 
 if {$misses} {
@@ -36,6 +113,25 @@ if {$misses} {
     }
     remove_fillers
     global_route -start_incremental
+
+    # Each input port gets a buffer at its pin, ahead of its hold buffers.
+    foreach bterm $unbuffered {
+        set box [$bterm getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
+            -location [list $x $y] -buffer_name port_buf -net_name port_buf
+    }
+    foreach bterm $unbuffered_out {
+        buffer_output_port $block $bterm
+    }
+
+    # Slew and load limits first, with 10% margin on slew: the routed final
+    # report read 19 pins over 320 ps at SS where an SRAM's read data or a
+    # small inverter drives a long wire.
+    repair_design -slew_margin 10 -cap_margin 10
+    step_time repair_design
 
     repair_timing -setup -setup_margin 0 -repair_tns 100
     unset_case_analysis [get_ports {scan_en test_mode}]
