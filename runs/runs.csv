@@ -20,4 +20,4 @@ mapbank_place_7,sdm_mapbank,place,1.4,0,n/a,n/a,n/a,8552,5c80504,stacked SRAMs 0
 mapbank_route_3,sdm_mapbank,final,3.2,0.0,4.9,0,0,9076.5,5c80504,spaced SRAMs routed clean (72 min); ECO 6 hold buffers; hold 24.2 at SS; 65468 cells; utilization 54.4%; SLVT 18.6%; 19 pins over 320 ps slew at SS; GDS and per-corner views
 top_grt_1,top,grt,-42.3,-43.2,-22.4,0,n/a,8547.9,fd23d07,clock tree and global route on top_place_6; crossbar cluster at the die centre is the congestion map's only hot spot; 58105 cells; SLVT 8.0%; spine utilization 7.7%
 top_place_7,top,place,-16.1,-64.2,-46.2,n/a,n/a,7412.1,33ee855,chains from each partition's scan_out (equiv and rtl pass on the placed top); partition feeds on M7 (705 a rail; partition IR 0.72% VDD 0.59% VSS); density 0.35 routability mode costs setup; clock tree repair stopped
-mapbank_route_4,sdm_mapbank,final,2.3,0.0,5.6,0,0,9080.4,HEAD,ECO on mapbank_route_3: 5 port buffers; repair_design 43 buffers for 33 slew nets; 9 hold buffers; route 0 markers (63 min at 6 threads); 5 buffers swapped to SLVT at finish; electrical 0; 65519 cells; SLVT 18.6%
+mapbank_route_4,sdm_mapbank,final,2.3,0.0,5.6,0,0,9080.4,e0d6e9d,ECO on mapbank_route_3: 5 port buffers; repair_design 43 buffers for 33 slew nets; 9 hold buffers; route 0 markers (63 min at 6 threads); 5 buffers swapped to SLVT at finish; electrical 0; 65519 cells; SLVT 18.6%
