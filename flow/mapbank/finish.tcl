@@ -79,6 +79,28 @@ swap_setup_paths 4
 step_time swap
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+# insert_buffer numbers a new cell and its new net alike, so the ECO's port
+# buffers left nets named as cells (port_buf5239), which a Verilog reader
+# takes for one object. Such nets get a suffix, and the parasitics are then
+# extracted again under the new names.
+
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        set new ${name}_net
+        if {[[ord::get_db_block] findNet $new] ne "NULL" || ![$net rename $new]} {
+            stage_fail "net $name shares its name with a cell and cannot be renamed"
+        }
+        puts "rename: net $name to $new"
+        incr renamed
+    }
+}
+puts "rename: $renamed nets"
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 # The DEF feeds the GDS merge; the netlist leaves out taps and fillers, which
@@ -95,7 +117,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 write_verilog -remove_cells [dict keys $physical] [stage_file final.v]
-file copy -force [stage_file 8_eco.spef] [stage_file final.spef]
+if {$renamed} {
+    extract_stage [stage_file final.spef] {slow fast}
+} else {
+    file copy -force [stage_file 8_eco.spef] [stage_file final.spef]
+}
 step_time output
 
 # ----------------------------------------------------------------------------

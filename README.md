@@ -9,10 +9,11 @@ channel estimate from interpolated pilots. It is built in ASAP7 as eight
 hardened map-bank partitions (`sdm_mapbank`, each with one lane and one bank
 of sixteen 256x64 SRAMs) around a central spine in the top level `sdm_top`.
 
-![Placed sdm_mapbank partition](runs/mapbank_place.png)
+![Routed sdm_mapbank partition](runs/mapbank_route.png)
 
-The placed partition, 153 x 252 um: SRAMs in green, registers in orange,
-other cells in blue, pins on the north edge.
+The routed partition, 153 x 252 um (run mapbank_route_3): SRAMs in green,
+registers in orange, other cells in blue, pins on the north edge. The placed
+partition is in runs/mapbank_place.png.
 
 The specification is [doc/specification.rst](doc/specification.rst), with the
 ports and registers in [doc/interface.rst](doc/interface.rst), integration
