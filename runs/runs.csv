@@ -21,3 +21,4 @@ mapbank_route_3,sdm_mapbank,final,3.2,0.0,4.9,0,0,9076.5,5c80504,spaced SRAMs ro
 top_grt_1,top,grt,-42.3,-43.2,-22.4,0,n/a,8547.9,fd23d07,clock tree and global route on top_place_6; crossbar cluster at the die centre is the congestion map's only hot spot; 58105 cells; SLVT 8.0%; spine utilization 7.7%
 top_place_7,top,place,-16.1,-64.2,-46.2,n/a,n/a,7412.1,33ee855,chains from each partition's scan_out (equiv and rtl pass on the placed top); partition feeds on M7 (705 a rail; partition IR 0.72% VDD 0.59% VSS); density 0.35 routability mode costs setup; clock tree repair stopped
 mapbank_route_4,sdm_mapbank,final,2.3,0.0,5.6,0,0,9080.4,e0d6e9d,ECO on mapbank_route_3: 5 port buffers; repair_design 43 buffers for 33 slew nets; 9 hold buffers; route 0 markers (63 min at 6 threads); 5 buffers swapped to SLVT at finish; electrical 0; 65519 cells; SLVT 18.6%
+signoff_mapbank_2,sdm_mapbank,signoff,2.3,0.0,5.6,0,0,9080.4,1441ad0,full signoff run on mapbank_route_4: SIGNOFF OPEN with 27 checks passed; ir open at 0.72% VDD 0.59% VSS; power 30.1 mW; 38 min at -j 7
