@@ -12,7 +12,7 @@ open_stage 6_grt
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $reports/7_route_drc.rpt -output_maze $reports/7_route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1
 
 # ----------------------------------------------------------------------------
 # Antennas

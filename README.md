@@ -11,7 +11,7 @@ of sixteen 256x64 SRAMs) around a central spine in the top level `sdm_top`.
 
 ![Routed sdm_mapbank partition](runs/mapbank_route.png)
 
-The routed partition, 153 x 252 um (run mapbank_route_3): SRAMs in green,
+The routed partition, 153 x 252 um (run mapbank_route_4): SRAMs in green,
 registers in orange, other cells in blue, pins on the north edge. The placed
 partition is in runs/mapbank_place.png.
 
