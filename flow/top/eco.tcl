@@ -15,6 +15,23 @@ stage_report 8_eco_before
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# A clock gate is clocked ahead of its registers, so a late enable such as
+# llr_ready's at the output stage meets its 57 ps setup time with little
+# room. Gates whose enable check fails take the SLVT flavour of the same
+# footprint (34 ps setup), which repair does not try, since the flow keeps
+# clock gates out of its cell choice. The swap needs no new wiring.
+set swapped 0
+foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICGx\w+_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}SL]
+        incr swapped
+    }
+}
+puts "eco: $swapped clock gates swapped to SLVT"
+
 # Every cell as routed, so that the nets of new, resized or moved cells can
 # be found afterwards.
 
@@ -24,8 +41,35 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Some routed wires carry far more load than the global route's estimate:
+# after run top_route_1, a 100 fF wire reached its register with 1,368 ps of
+# slew. Slew and load are repaired first, as in the partition's ECO.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# Repair can leave a few hold endpoints (RSZ-0064) where the buffer it would
+# put at the driver costs another endpoint its setup. Those get a buffer at
+# their own pin, as long as the pin's setup slack can pay for it.
+for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -scenes fast -path_delay min -group_path_count 100 -slack_max 0.0] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port] || [get_property $pin slack_max] < 30.0} {
+            continue
+        }
+        lappend pins $pin
+    }
+    if {![llength $pins]} {
+        break
+    }
+    foreach pin $pins {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+            -buffer_name hold_pin -net_name hold_net
+    }
+    puts "eco: [llength $pins] hold buffers at endpoint pins"
+}
 
 # Only new and resized cells may move, so the rest of the routing stands.
 set unchanged {}
@@ -74,7 +118,7 @@ route_with_overflow eco {
 }
 if {[dict size $touched]} {
     detailed_route -output_drc $reports/8_eco_drc.rpt -output_maze $reports/8_eco_maze.log \
-        -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+        -verbose 1
 } else {
     file copy -force $reports/7_route_drc.rpt $reports/8_eco_drc.rpt
 }
