@@ -22,3 +22,5 @@ top_grt_1,top,grt,-42.3,-43.2,-22.4,0,n/a,8547.9,fd23d07,clock tree and global r
 top_place_7,top,place,-16.1,-64.2,-46.2,n/a,n/a,7412.1,33ee855,chains from each partition's scan_out (equiv and rtl pass on the placed top); partition feeds on M7 (705 a rail; partition IR 0.72% VDD 0.59% VSS); density 0.35 routability mode costs setup; clock tree repair stopped
 mapbank_route_4,sdm_mapbank,final,2.3,0.0,5.6,0,0,9080.4,e0d6e9d,ECO on mapbank_route_3: 5 port buffers; repair_design 43 buffers for 33 slew nets; 9 hold buffers; route 0 markers (63 min at 6 threads); 5 buffers swapped to SLVT at finish; electrical 0; 65519 cells; SLVT 18.6%
 signoff_mapbank_2,sdm_mapbank,signoff,2.3,0.0,5.6,0,0,9080.4,1441ad0,full signoff run on mapbank_route_4: SIGNOFF OPEN with 27 checks passed; ir open at 0.72% VDD 0.59% VSS; power 30.1 mW; 38 min at -j 7
+signoff_top_1,top,signoff,-117.7,-5474,-28.3,0,n/a,8547.9,e4da616,full signoff run on top_route_1 stopped in drc (26 of 872 windows); 17 checks pass; equiv rtl macros electrical slack clocks ir fail; IR 3.15% VDD 3.14% VSS
+top_route_1,top,route,-117.7,-5469.5,-33.0,0,0,8547.9,e817125,detailed route of top_grt_1 in 15 passes (4 h 19 min at 8 threads, 18.5 GB); late markers all in the crossbar cluster; no ECO; finish and GDS with the partition of mapbank_route_4

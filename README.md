@@ -35,19 +35,22 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Partition after clock tree and global route | closed at SS and FF | setup +5.9 ps, hold +9.9 ps, no overflow | mapbank_route_1 (0056531) |
 | Throughput | at least 1.9 cells per cycle | 2.0 cells per cycle (`FIGURE cells_per_cycle`) | bench `workload` (848389d) |
 | Lookup round trip | 8 cycles to the farthest bank | 8 cycles, every lane to every bank | `make bench-x` (c8776bd) |
-| Partition utilization | 53% | 53.0% placed, 54.3% after the clock tree | mapbank_place_6 (34ffc39), mapbank_route_1 (0056531) |
-| SLVT share | at most 32% | 19.6% partition, 7.5% top | mapbank_place_6 (34ffc39), top_place_5 (d14382f) |
+| Partition utilization | 53% | 53.0% placed, 54.4% routed | mapbank_place_6 (34ffc39), mapbank_route_4 (e0d6e9d) |
+| SLVT share | at most 32% | 18.6% partition routed, 8.0% top routed | mapbank_route_4 (e0d6e9d), top_route_1 |
 | Partition size | 24,000 cells planned, 48,000 ceiling | 59,179 synthesized | llr_units (94af7a0) |
 | Top size | 16,000 cells planned, 32,000 ceiling | 41,125 synthesized | top_place_5 (d14382f) |
 | Square die, channels 12 um | square, 12 um | 658.26 um square, channels 11.93 to 11.98 um | top_place_5 (d14382f) |
 | Testbench | every run passes against the model | 11 of 11 runs pass | sign-off `bench` (848389d) |
 | Coverage | 90% of lines and branches | top 99.7% and 99.6%, partition 100% and 100% | sign-off `coverage` (848389d) |
 | Mutants | 26 of 30 and 14 of 20 | top 30 and 19, partition 30 and 18 | sign-off `mutants` (848389d) |
-| Partition detailed route | no violation | setup -2.7 ps, hold -0.9 ps at SS and +2.2 ps at FF, 12 M4 spacing markers at the SRAM joints | mapbank_route_2 (route stage committed in d4461d3) |
-| Partition sign-off, full run | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (LVS, DRC on the deck's sample, gatesim, equiv, rtl, power among them); routing (12 markers), ir, electrical (21 slew pins, 9 unbuffered inputs) and slack (-2.7 ps setup, -0.5 ps hold) fail, each listed in tb/pending | signoff_mapbank_1 (0349db8, before the ECO) |
+| Partition detailed route | no violation | 0 markers; setup +2.3 ps, hold +5.6 ps at FF and +24.5 ps at SS after the ECO; no electrical violation | mapbank_route_4 (e0d6e9d) |
+| Partition sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (LVS, DRC on the deck's sample, gatesim, equiv, rtl, routing, slack, electrical among them); only ir open, listed in tb/pending | signoff_mapbank_2 (1441ad0) |
 | Partition scan shift | every chain shifts | 2 of 2 chains, 4,214 flops each, on the routed netlist | `make scan-sim-mapbank` on mapbank_route_2 |
-| Static IR drop | 0.5% partition, 2.5% top | partition 2.79% VDD and 2.83% VSS at TT, 30.1 mW; top not run | signoff_mapbank_1 (0349db8) |
-| Top routing, GDS and sign-off | clean | not run | |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.72% VDD and 0.59% VSS at TT, 30.1 mW, fed at 705 points a rail by the top's M7 straps (commit 33ee855) | signoff_mapbank_2 (1441ad0) |
+| Top detailed route and GDS | clean | 0 markers after 15 passes; before the ECO, setup -117.7 ps (371 endpoints) and hold -33.0 ps at FF | top_route_1 (flow of fd23d07 with the route of e817125) |
+| Top global route congestion (review R8) | no overflow in the spine | no overflow; one hot spot at the crossbar (runs/top_congestion.png) | top_grt_1 (fd23d07) |
+| Top sign-off, full run | SIGNOFF PASS | stopped in drc (26 of 872 windows) with no verdict; 17 checks pass (LVS, gatesim, power, crossings, coverage, mutants among them); equiv, rtl, macros, electrical, slack, clocks and ir fail, each listed in tb/pending | signoff_top_1 (e4da616, on top_route_1) |
+| Static IR drop, top | 2.5% | 3.15% VDD and 3.14% VSS, worst in the partitions, fed at about 150 points a rail by the grid of top_route_1 | signoff_top_1 (e4da616) |
 
 ## State
 
@@ -65,18 +68,30 @@ Closed:
   partition's own views with its mirrored copies on track.
 
 * The RTL is frozen at commit 34ffc39 (specification, section 13).
-* The partition routed, with its first full sign-off run
-  (runs/signoff_mapbank_1.rst); every miss is listed in tb/pending.
+* The partition routed to GDS with no marker, its ECO and views, and its
+  full sign-off run at SIGNOFF OPEN with only the IR drop open
+  (runs/signoff_mapbank_2.rst); both rows are in tb/pending.
+* The top routed to GDS with no marker (runs/top_route_1.rst).
 
 Open:
 
-* The partition's ECO and finishing stages, and a floorplan with a gap
-  between stacked SRAMs for the router's 12 markers (run mapbank_route_2).
-* The top's clock tree, routing, GDS and full sign-off run, flat timing
-  across both levels, and the top's scan shift on routed netlists.
-* At the top, signoff equiv and rtl compare each partition's scan inputs,
-  which the scan stitch feeds from the top's chains, against the RTL's
-  direct connection to the scan_in ports; [[inserted]] names ports only.
+* The top's full sign-off run: its drc check cuts the GDS into 872
+  windows and had done 26 in nine minutes when the run was stopped at 50
+  minutes (runs/signoff_top_1.rst); routing and drc gave no result. The
+  other checks' misses are in tb/pending.
+* The top's ECO has not run: the routed top misses setup by 117.7 ps on
+  long wires from the crossbar to the partition pins, and hold by 33.0 ps
+  (run top_route_1). Its script, with slew repair added, is committed.
+* The top of run top_route_1 comes from the flow before commit 33ee855. The
+  committed flow stitches each chain from its partition's scan_out, which
+  makes equiv and rtl pass on the placed top (run top_place_7), and feeds
+  the partitions at 705 points a rail; the partition's sign-off run reads
+  those feed points. The top has not been routed with them.
+* The partition's own drop, 0.72% on VDD and 0.59% on VSS against 0.5%,
+  lies in its M5 straps of 0.12 um.
+* The crossbar packs into one cluster at the die's centre (4,449 cells in
+  45 x 32 um), where every late marker of the top's route lay; spreading it
+  at density 0.35 cost 220 ps at global placement (run top_place_7).
 * Both levels are about 2.5 times their planned cell counts and above the
   ceilings that the limits files state (48,000 and 32,000). Synthesis passes
   the sign-off size bar of 1.5 times those figures. The reasons are in
