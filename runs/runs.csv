@@ -24,3 +24,4 @@ mapbank_route_4,sdm_mapbank,final,2.3,0.0,5.6,0,0,9080.4,e0d6e9d,ECO on mapbank_
 signoff_mapbank_2,sdm_mapbank,signoff,2.3,0.0,5.6,0,0,9080.4,1441ad0,full signoff run on mapbank_route_4: SIGNOFF OPEN with 27 checks passed; ir open at 0.72% VDD 0.59% VSS; power 30.1 mW; 38 min at -j 7
 signoff_top_1,top,signoff,-117.7,-5474,-28.3,0,n/a,8547.9,e4da616,full signoff run on top_route_1 stopped in drc (26 of 872 windows); 17 checks pass; equiv rtl macros electrical slack clocks ir fail; IR 3.15% VDD 3.14% VSS
 top_route_1,top,route,-117.7,-5469.5,-33.0,0,0,8547.9,e817125,detailed route of top_grt_1 in 15 passes (4 h 19 min at 8 threads, 18.5 GB); late markers all in the crossbar cluster; no ECO; finish and GDS with the partition of mapbank_route_4
+checks_2,both,checks,-117.7,-5458.6,-68.5,n/a,n/a,n/a,5d45897,flat timing of the routed top (top_route_1) with 8 routed partitions (mapbank_route_4); hold FF -44.4; project 9 of 42 targets; scan-sim-mapbank 2 of 2 chains; scan-sim-top no result
