@@ -36,7 +36,7 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Throughput | at least 1.9 cells per cycle | 2.0 cells per cycle (`FIGURE cells_per_cycle`) | bench `workload` (848389d) |
 | Lookup round trip | 8 cycles to the farthest bank | 8 cycles, every lane to every bank | `make bench-x` (c8776bd) |
 | Partition utilization | 53% | 53.0% placed, 54.4% routed | mapbank_place_6 (34ffc39), mapbank_route_4 (e0d6e9d) |
-| SLVT share | at most 32% | 18.6% partition routed, 8.0% top routed | mapbank_route_4 (e0d6e9d), top_route_1 |
+| SLVT share | at most 32% | 18.6% partition routed, 8.0% top routed | mapbank_route_4 (e0d6e9d), top_route_1 (e817125) |
 | Partition size | 24,000 cells planned, 48,000 ceiling | 59,179 synthesized | llr_units (94af7a0) |
 | Top size | 16,000 cells planned, 32,000 ceiling | 41,125 synthesized | top_place_5 (d14382f) |
 | Square die, channels 12 um | square, 12 um | 658.26 um square, channels 11.93 to 11.98 um | top_place_5 (d14382f) |
@@ -47,7 +47,7 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Partition sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (LVS, DRC on the deck's sample, gatesim, equiv, rtl, routing, slack, electrical among them); only ir open, listed in tb/pending | signoff_mapbank_2 (1441ad0) |
 | Partition scan shift | every chain shifts | 2 of 2 chains, 4,214 flops each, on the final netlist; the top's simulation has no result | checks_2 (5d45897, on mapbank_route_4) |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.72% VDD and 0.59% VSS at TT, 30.1 mW, fed at 705 points a rail by the top's M7 straps (commit 33ee855) | signoff_mapbank_2 (1441ad0) |
-| Top detailed route and GDS | clean | 0 markers after 15 passes; before the ECO, setup -117.7 ps (371 endpoints) and hold -33.0 ps at FF | top_route_1 (flow of fd23d07 with the route of e817125) |
+| Top detailed route and GDS | clean | 0 markers after 15 passes; before the ECO, setup -117.7 ps (371 endpoints) and hold -33.0 ps at FF | top_route_1 (e817125) |
 | Top global route congestion (review R8) | no overflow in the spine | no overflow; one hot spot at the crossbar (runs/top_congestion.png) | top_grt_1 (fd23d07) |
 | Flat timing, routed levels | setup and hold met at SS and FF in both modes | setup -117.7 ps at SS func; hold -68.5 ps at SS and -44.4 ps at FF func, -72.7 ps at SS shift; project targets 9 of 42 met (port budgets, boundary clocks at SS) | checks_2 (5d45897, on top_route_1 and mapbank_route_4) |
 | Top sign-off, full run | SIGNOFF PASS | stopped in drc (26 of 872 windows) with no verdict; 17 checks pass (LVS, gatesim, power, crossings, coverage, mutants among them); equiv, rtl, macros, electrical, slack, clocks and ir fail, each listed in tb/pending | signoff_top_1 (e4da616, on top_route_1) |
