@@ -14,7 +14,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The stage keeps going on overflow, so that the congestion map and database
 # are written, and then fails in check_overflow.
 
-set_global_routing_layer_adjustment M2-M7 0.25
+# With 0.25 on every layer the global route put the spine's long horizontal
+# wires on M2 (349,000 um of it, against 294,000 on M4 and 70,000 on M6), and
+# the detailed router's first pass left 32,757 markers, most of them M2 end
+# of line and short markers at the cells' pins; it then needed 15 passes and
+# 4 h 19 min (run top_route_1). M2 and M3 are therefore kept for pin access
+# and short hops, and the long wires go to M4 to M7, which held 14% or less.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 set_placement_padding -global -left 1 -right 1
 
 route_with_overflow grt {

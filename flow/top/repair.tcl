@@ -3,10 +3,74 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
 
 open_stage 4_1_global
 set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+# In run top_route_1 the placer put the core reset's first stage beside the
+# rst_n port at the die's south edge, 280 um from its second stage in the
+# spine, on a clock stub that reached it at 145 ps of slew (signoff_top_1,
+# clocks). Each first stage, and the inverters or buffers after it, move onto
+# its second stage, for the settling time as much as for the clock. A reset
+# synchronizer moves with its second stage to where the feed channel meets the
+# spine: its port's wire comes through that channel, and its output fans out
+# along the spine. Detailed placement legalizes them.
+
+set feed_x [expr {([[[$block findInst u_part1] getBBox] xMax] + [[[$block findInst u_part2] getBBox] xMin]) / 2}]
+set feed_y [expr {[[[$block findInst u_part1] getBBox] yMax] - [ord::microns_to_dbu 2.0]}]
+set feed_location [list [ord::dbu_to_microns $feed_x] [ord::dbu_to_microns $feed_y]]
+
+proc place_synchronizer {block name feed_x feed_y} {
+    set first [$block findInst $name]
+    set between {}
+    set next ""
+    set net [output_net $first]
+    while {$net ne "NULL"} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getInst]
+                break
+            }
+        }
+        if {$next eq "" || [is_flop $next]} {
+            break
+        }
+        if {![regexp {^(INV|BUF)} [[$next getMaster] getName]]} {
+            set next ""
+            break
+        }
+        lappend between $next
+        set net [[$next findITerm Y] getNet]
+    }
+    if {$next eq "" || ![is_flop $next]} {
+        fail "synchronizer $name: no second stage found"
+    }
+    if {[source_domain [[$first findITerm D] getNet]] eq "async"} {
+        $next setLocation $feed_x $feed_y
+    }
+    foreach inst [list $first {*}$between] {
+        $inst setLocation {*}[$next getOrigin]
+    }
+    return "[$next getName] at [ord::dbu_to_microns [lindex [$next getOrigin] 0]]\
+            [ord::dbu_to_microns [lindex [$next getOrigin] 1]]"
+}
+
+set fh [open $reports/4_synchronizers.txt]
+set names [split [string trim [read $fh]] \n]
+close $fh
+if {![llength $names]} {
+    fail "no synchronizer first stages in $reports/4_synchronizers.txt"
+}
+foreach name $names {
+    puts "synchronizer $name placed on [place_synchronizer $block $name $feed_x $feed_y]"
+}
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -15,11 +79,22 @@ estimate_parasitics -placement
 # theirs by hand.
 
 buffer_ports -inputs -outputs
-set block [ord::get_db_block]
 foreach port {scan_en test_mode} {
     set net [[$block findBTerm $port] getNet]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
         -buffer_name ${port}_port_buffer
+}
+
+# The scan outputs are driven by the AND gates that hold them low outside
+# shift, which buffer_ports leaves alone since scan_en is under case analysis.
+# Each gets its own port buffer (signoff_top_1 found 17 ports without one).
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_out* $name]} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name [string map {[ _ ] {}} $name]_port_buffer
 }
 
 # ----------------------------------------------------------------------------
@@ -30,10 +105,6 @@ foreach port {scan_en test_mode} {
 # legalizer then drops them in the side channels, from where the net can't be
 # routed. Every south-edge signal but the two clocks that reaches the spine
 # therefore gets a repeater where the feed channel meets the spine.
-
-set feed_x [expr {([[[$block findInst u_part1] getBBox] xMax] + [[[$block findInst u_part2] getBBox] xMin]) / 2}]
-set feed_y [expr {[[[$block findInst u_part1] getBBox] yMax] - [ord::microns_to_dbu 2.0]}]
-set feed_location [list [ord::dbu_to_microns $feed_x] [ord::dbu_to_microns $feed_y]]
 
 set repeaters 0
 foreach bterm [$block getBTerms] {
