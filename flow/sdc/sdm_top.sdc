@@ -122,6 +122,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
 port_budget $clk_outside  $clk_test_delay  [concat scan_en test_mode $clk_scan_in] $clk_scan_out
 port_budget $pclk_outside $pclk_test_delay {scan_in[16]} {scan_out[16]}
 
+# In func, scan_en = 0 holds every scan flop on its D input. scan_in[0] to
+# scan_in[15] reach only the partitions' scan_in pins, which the RTL of
+# sdm_mapbank leaves unread, and sign-off's equivalence check proves each
+# netlist equal to its RTL at scan_en = 0 and test_mode = 0; so in func no
+# register captures them. Their setup, from the south edge to pins up to
+# 450 um away, is timed in shift alone, at its 10 ns period; hold stays.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports $clk_scan_in]
+}
+
 set_input_delay {*}$pclk_outside -max $pclk_test_delay -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$pclk_outside -min 0.0              -add_delay [get_ports {scan_en test_mode}]
 
