@@ -25,3 +25,6 @@ signoff_mapbank_2,sdm_mapbank,signoff,2.3,0.0,5.6,0,0,9080.4,1441ad0,full signof
 signoff_top_1,top,signoff,-117.7,-5474,-28.3,0,n/a,8547.9,e4da616,full signoff run on top_route_1 stopped in drc (26 of 872 windows); 17 checks pass; equiv rtl macros electrical slack clocks ir fail; IR 3.15% VDD 3.14% VSS
 top_route_1,top,route,-117.7,-5469.5,-33.0,0,0,8547.9,e817125,detailed route of top_grt_1 in 15 passes (4 h 19 min at 8 threads, 18.5 GB); late markers all in the crossbar cluster; no ECO; finish and GDS with the partition of mapbank_route_4
 checks_2,both,checks,-117.7,-5458.6,-68.5,n/a,n/a,n/a,5d45897,flat timing of the routed top (top_route_1) with 8 routed partitions (mapbank_route_4); hold FF -44.4; project 9 of 42 targets; scan-sim-mapbank 2 of 2 chains; scan-sim-top no result
+scan_2,both,scan,n/a,n/a,n/a,n/a,n/a,n/a,45e9815,scan-sim-top on the routed top of top_route_1 with the partition of mapbank_route_4: 17 of 17 chains shift (16 of 4795 or 4796 flops at clk and 244 at pclk); compile 484 s at 4 threads
+top_grt_2,top,grt,-70.5,-189.8,-36.9,0,n/a,8398.5,3f7ce2b,top rebuilt from the floorplan on mapbank_route_4 views: M2 0.60 M3 0.45 derating; scan_out port buffers; synchronizers on their second stages; the 4 failing setup endpoints are scan_in paths (func setup false since a496037); placed -2.0 ps; hold misses at llr_ready
+signoff_top_2,top,signoff,-117.7,-5474,-28.3,0,346,8547.9,45e9815,first full signoff run of the top (top_route_1) to its verdict: SIGNOFF FAIL; 20 checks pass (lvs routing gatesim power among them); drc fails M7.W.2 at 346 via6 pads of the former grid; open equiv rtl macros ir slack clocks electrical levels; 3 h 3 min at -j 9

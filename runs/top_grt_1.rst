@@ -43,7 +43,7 @@ M5, 4.2% on M6 and 1.1% on M7.
 3. Congestion map
 =================
 
-``runs/top_congestion.png`` (``make top-pictures``, written by
+``runs/top_congestion_1.png`` (``make top-pictures``, written by
 ``flow/top/congestion_png.py`` from ``build/top/6_grt.odb``) shows the
 fullest signal layer of each gcell. The partitions are drawn as full. The
 spine is green along most of its length, with one red cluster about 70 um

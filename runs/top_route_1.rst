@@ -96,5 +96,5 @@ the limit.
 ===========
 
 ``runs/top_route.png`` is the routed top (partitions in green; filler not
-drawn), and ``runs/top_congestion.png`` the congestion map of run
+drawn), and ``runs/top_congestion_1.png`` the congestion map of run
 top_grt_1.

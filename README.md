@@ -45,12 +45,13 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Mutants | 26 of 30 and 14 of 20 | top 30 and 19, partition 30 and 18 | sign-off `mutants` (848389d) |
 | Partition detailed route | no violation | 0 markers; setup +2.3 ps, hold +5.6 ps at FF and +24.5 ps at SS after the ECO; no electrical violation | mapbank_route_4 (e0d6e9d) |
 | Partition sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (LVS, DRC on the deck's sample, gatesim, equiv, rtl, routing, slack, electrical among them); only ir open, listed in tb/pending | signoff_mapbank_2 (1441ad0) |
-| Partition scan shift | every chain shifts | 2 of 2 chains, 4,214 flops each, on the final netlist; the top's simulation has no result | checks_2 (5d45897, on mapbank_route_4) |
+| Scan shift | every chain shifts | partition 2 of 2 chains of 4,214 flops; top 17 of 17 chains (16 of 4,795 or 4,796 flops through the partitions, 244 at pclk), on the routed netlists | checks_2 (5d45897, on mapbank_route_4), scan_2 (45e9815, on top_route_1) |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.72% VDD and 0.59% VSS at TT, 30.1 mW, fed at 705 points a rail by the top's M7 straps (commit 33ee855) | signoff_mapbank_2 (1441ad0) |
 | Top detailed route and GDS | clean | 0 markers after 15 passes; before the ECO, setup -117.7 ps (371 endpoints) and hold -33.0 ps at FF | top_route_1 (e817125) |
-| Top global route congestion (review R8) | no overflow in the spine | no overflow; one hot spot at the crossbar (runs/top_congestion.png) | top_grt_1 (fd23d07) |
+| Top global route congestion (review R8) | no overflow in the spine | no overflow with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_2 (3f7ce2b) |
+| Top rebuilt on the final views, global route | closed at SS and FF | setup met at SS but for 4 scan_in paths (-70.5 ps, out of func setup since a496037); hold -36.9 ps at FF at llr_ready | top_grt_2 (3f7ce2b) |
 | Flat timing, routed levels | setup and hold met at SS and FF in both modes | setup -117.7 ps at SS func; hold -68.5 ps at SS and -44.4 ps at FF func, -72.7 ps at SS shift; project targets 9 of 42 met (port budgets, boundary clocks at SS) | checks_2 (5d45897, on top_route_1 and mapbank_route_4) |
-| Top sign-off, full run | SIGNOFF PASS | stopped in drc (26 of 872 windows) with no verdict; 17 checks pass (LVS, gatesim, power, crossings, coverage, mutants among them); equiv, rtl, macros, electrical, slack, clocks and ir fail, each listed in tb/pending | signoff_top_1 (e4da616, on top_route_1) |
+| Top sign-off, full run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (LVS, routing, gatesim, power, crossings, mutants among them); drc fails M7.W.2 at 346 via pads of the former grid; equiv, rtl, macros, electrical, slack, clocks and ir open; every miss now in tb/pending | signoff_top_2 (45e9815, on top_route_1) |
 | Static IR drop, top | 2.5% | 3.15% VDD and 3.14% VSS, worst in the partitions, fed at about 150 points a rail by the grid of top_route_1 | signoff_top_1 (e4da616) |
 
 ## State
