@@ -89,6 +89,19 @@ All 17 scan_out ports are driven by their own BUFx4, and the synchronizers
 stand beside their second stages, the two resets' at (329.13, 254.61) to
 (329.13, 255.69).
 
+A probe on this run's database, with global-route parasitics, read the
+two llr_ready endpoints as follows::
+
+    u_output_skid.in_ready    setup +38.1 ps (SS)   hold -36.9 ps (FF)
+    u_output_skid.llr_valid   setup  +7.3 ps (SS)   hold -24.7 ps (FF)
+
+For llr_valid the setup and hold slacks add up to -17.4 ps, so neither a
+delay buffer nor an earlier clock can close both: a clock that comes
+earlier by some amount at FF comes earlier by more at SS. The window is
+set by the port's budget (613 ps outside, 0 ps minimum), the 5% derate on
+clock latencies of 770 to 900 ps at SS, and a register tree whose skew is
+133 ps at SS.
+
 3. Congestion map
 =================
 

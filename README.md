@@ -73,27 +73,31 @@ Closed:
 * The partition routed to GDS with no marker, its ECO and views, and its
   full sign-off run at SIGNOFF OPEN with only the IR drop open
   (runs/signoff_mapbank_2.rst); both rows are in tb/pending.
-* The top routed to GDS with no marker (runs/top_route_1.rst).
+* The top routed to GDS with no marker (runs/top_route_1.rst), and its
+  full sign-off run to its verdict (runs/signoff_top_2.rst): SIGNOFF FAIL,
+  with 20 checks passed and every miss on a row of tb/pending.
+* Every scan chain of both routed levels shifts in simulation (runs
+  checks_2 and scan_2).
 
 Open:
 
-* The top's full sign-off run: its drc check cuts the GDS into 872
-  windows and had done 26 in nine minutes when the run was stopped at 50
-  minutes (runs/signoff_top_1.rst); routing and drc gave no result. The
-  other checks' misses are in tb/pending.
-* The top's ECO has not run: the routed top misses setup by 117.7 ps on
-  long wires from the crossbar to the partition pins, and hold by 33.0 ps
-  (run top_route_1). Its script, with slew repair added, is committed.
-* The top of run top_route_1 comes from the flow before commit 33ee855. The
-  committed flow stitches each chain from its partition's scan_out, which
-  makes equiv and rtl pass on the placed top (run top_place_7), and feeds
-  the partitions at 705 points a rail; the partition's sign-off run reads
-  those feed points. The top has not been routed with them.
+* The routed top is the one of run top_route_1, from the flow before
+  commit 33ee855. Its sign-off misses come from that: the former scan
+  stitch (equiv, rtl), an older partition LEF (macros), partition feeds at
+  about 150 points a rail (ir) through via pads that break M7.W.2 (drc),
+  no ECO (slack, electrical), no scan_out buffers and the core reset's
+  first stage at the south edge (clocks).
+* The top rebuilt from the floorplan with the committed flow on the final
+  partition views reached global route with no overflow and setup met
+  but for the scan_in paths that func no longer times (run top_grt_2). Its
+  detailed route, ECO, GDS and sign-off have not run.
+* Hold at the llr_ready port misses by 36.9 ps at FF at global route, and
+  by 15.2 to 28.3 ps in run signoff_top_2. The output skid buffer's
+  registers are clocked about 130 ps after the register that the port's
+  delay refers to, and the 613 ps setup budget leaves the path no room for
+  a delay.
 * The partition's own drop, 0.72% on VDD and 0.59% on VSS against 0.5%,
   lies in its M5 straps of 0.12 um.
-* The crossbar packs into one cluster at the die's centre (4,449 cells in
-  45 x 32 um), where every late marker of the top's route lay; spreading it
-  at density 0.35 cost 220 ps at global placement (run top_place_7).
 * Both levels are about 2.5 times their planned cell counts and above the
   ceilings that the limits files state (48,000 and 32,000). Synthesis passes
   the sign-off size bar of 1.5 times those figures. The reasons are in
