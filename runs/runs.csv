@@ -28,3 +28,4 @@ checks_2,both,checks,-117.7,-5458.6,-68.5,n/a,n/a,n/a,5d45897,flat timing of the
 scan_2,both,scan,n/a,n/a,n/a,n/a,n/a,n/a,45e9815,scan-sim-top on the routed top of top_route_1 with the partition of mapbank_route_4: 17 of 17 chains shift (16 of 4795 or 4796 flops at clk and 244 at pclk); compile 484 s at 4 threads
 top_grt_2,top,grt,-70.5,-189.8,-36.9,0,n/a,8398.5,3f7ce2b,top rebuilt from the floorplan on mapbank_route_4 views: M2 0.60 M3 0.45 derating; scan_out port buffers; synchronizers on their second stages; the 4 failing setup endpoints are scan_in paths (func setup false since a496037); placed -2.0 ps; hold misses at llr_ready
 signoff_top_2,top,signoff,-117.7,-5474,-28.3,0,346,8547.9,45e9815,first full signoff run of the top (top_route_1) to its verdict: SIGNOFF FAIL; 20 checks pass (lvs routing gatesim power among them); drc fails M7.W.2 at 346 via6 pads of the former grid; open equiv rtl macros ir slack clocks electrical levels; 3 h 3 min at -j 9
+mapbank_ir_1,sdm_mapbank,ir,n/a,n/a,n/a,n/a,n/a,n/a,a759fd4,partition IR with the M5 straps varied on mapbank_route_4 (grid rebuilt over the routing; estimate only): 0.12 um at 5.4 um 0.718/0.589%; 0.216 at 5.4 0.641/0.505%; 0.12 at 2.7 0.279/0.255% against 0.5%
