@@ -21,14 +21,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# M1 and M2 rails on every row, M5 and M6 straps on a 5.4 um pitch over the
-# whole core, SRAMs included. The M6 straps are the partition's supply pins,
-# where the top lands its mesh.
+# M1 and M2 rails on every row, M5 straps on a 2.7 um pitch and M6 straps on
+# a 5.4 um pitch over the whole core, SRAMs included. The M6 straps are the
+# partition's supply pins, where the top lands its mesh. With M5 at 5.4 um the
+# drop along the rails between straps read 0.72% against 0.5%, and 0.28% at
+# 2.7 um (run mapbank_ir_1).
 
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
