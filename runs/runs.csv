@@ -29,3 +29,5 @@ scan_2,both,scan,n/a,n/a,n/a,n/a,n/a,n/a,45e9815,scan-sim-top on the routed top 
 top_grt_2,top,grt,-70.5,-189.8,-36.9,0,n/a,8398.5,3f7ce2b,top rebuilt from the floorplan on mapbank_route_4 views: M2 0.60 M3 0.45 derating; scan_out port buffers; synchronizers on their second stages; the 4 failing setup endpoints are scan_in paths (func setup false since a496037); placed -2.0 ps; hold misses at llr_ready
 signoff_top_2,top,signoff,-117.7,-5474,-28.3,0,346,8547.9,45e9815,first full signoff run of the top (top_route_1) to its verdict: SIGNOFF FAIL; 20 checks pass (lvs routing gatesim power among them); drc fails M7.W.2 at 346 via6 pads of the former grid; open equiv rtl macros ir slack clocks electrical levels; 3 h 3 min at -j 9
 mapbank_ir_1,sdm_mapbank,ir,n/a,n/a,n/a,n/a,n/a,n/a,a759fd4,partition IR with the M5 straps varied on mapbank_route_4 (grid rebuilt over the routing; estimate only): 0.12 um at 5.4 um 0.718/0.589%; 0.216 at 5.4 0.641/0.505%; 0.12 at 2.7 0.279/0.255% against 0.5%
+mapbank_grt_1,sdm_mapbank,grt,3.7,0.0,10.0,0,n/a,9079.2,19982e5,partition with M5 straps at 2.7 um through global route: no overflow; setup +3.7 ps (5.7 with 5.4 um); hold FF +10.0; M3 usage 40.6% (39.4%); floorplan check and early signoff pass; not routed
+top_route_2,top,route,n/a,n/a,n/a,0,4921,n/a,a496037,detailed route of top_grt_2 at 8 threads on a shared machine: 22960 markers after pass 0 (32757 in top_route_1) and 4921 after pass 1 (9851); stopped in pass 2 by the session's end

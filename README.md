@@ -99,8 +99,10 @@ Open:
 * The partition's own drop, 0.72% on VDD and 0.59% on VSS against 0.5%,
   lies along its M1 and M2 rails between M5 straps 5.4 um apart. With the
   straps at 2.7 um the drop reads 0.28% and 0.26% (run mapbank_ir_1, a grid
-  rebuilt over the routed partition, so an estimate). The partition has
-  not been placed and routed with that grid.
+  rebuilt over the routed partition, so an estimate). The flow now has
+  that pitch, and the partition reached global route with it without
+  overflow and with timing within 2 ps (run mapbank_grt_1); its detailed
+  route, views and sign-off have not run.
 * Both levels are about 2.5 times their planned cell counts and above the
   ceilings that the limits files state (48,000 and 32,000). Synthesis passes
   the sign-off size bar of 1.5 times those figures. The reasons are in
