@@ -12,9 +12,10 @@ Run top_route_2: detailed route of the rebuilt top (stopped)
 ``flow/top/detail_route.tcl`` of commit a496037 ran at 8 threads on the
 database of run top_grt_2, from 04:30. Until 07:15 it shared the machine
 with the top's sign-off run (9 cores, until 05:36), a CI dry run and the
-partition's runs mapbank_ir_1 and mapbank_grt_1. It was in its third pass when the work was committed, and
-the stop ends it, so it has no result beyond the passes below. The stage's
-input, ``6_grt.odb``, is kept for the next run.
+partition's runs mapbank_ir_1 and mapbank_grt_1. It was in its third pass
+when the work was committed, and the stop ends it, so it has no result
+beyond the passes below. The stage's input, ``6_grt.odb``, is kept for the
+next run.
 
 2. Results
 ==========
