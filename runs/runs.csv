@@ -30,4 +30,4 @@ top_grt_2,top,grt,-70.5,-189.8,-36.9,0,n/a,8398.5,3f7ce2b,top rebuilt from the f
 signoff_top_2,top,signoff,-117.7,-5474,-28.3,0,346,8547.9,45e9815,first full signoff run of the top (top_route_1) to its verdict: SIGNOFF FAIL; 20 checks pass (lvs routing gatesim power among them); drc fails M7.W.2 at 346 via6 pads of the former grid; open equiv rtl macros ir slack clocks electrical levels; 3 h 3 min at -j 9
 mapbank_ir_1,sdm_mapbank,ir,n/a,n/a,n/a,n/a,n/a,n/a,a759fd4,partition IR with the M5 straps varied on mapbank_route_4 (grid rebuilt over the routing; estimate only): 0.12 um at 5.4 um 0.718/0.589%; 0.216 at 5.4 0.641/0.505%; 0.12 at 2.7 0.279/0.255% against 0.5%
 mapbank_grt_1,sdm_mapbank,grt,3.7,0.0,10.0,0,n/a,9079.2,19982e5,partition with M5 straps at 2.7 um through global route: no overflow; setup +3.7 ps (5.7 with 5.4 um); hold FF +10.0; M3 usage 40.6% (39.4%); floorplan check and early signoff pass; not routed
-top_route_2,top,route,n/a,n/a,n/a,0,4921,n/a,a496037,detailed route of top_grt_2 at 8 threads on a shared machine: 22960 markers after pass 0 (32757 in top_route_1) and 4921 after pass 1 (9851); stopped in pass 2 by the session's end
+top_route_2,top,route,n/a,n/a,n/a,0,4297,n/a,a496037,detailed route of top_grt_2 at 8 threads on a shared machine: 22960 markers after pass 0 (32757 in top_route_1), 4921 after pass 1 (9851) and 4297 after pass 2 (8932); stopped in pass 3 by the stop
