@@ -15,14 +15,29 @@ stage_report 8_eco_before
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Path objects from find_timing_paths are only valid until the netlist
+# changes or timing is updated, so the endpoints are collected first. Run
+# eco_test_1 stopped with a segmentation fault in get_property on a path
+# after slack had been read inside the loop over the paths.
+proc failing_endpoints {scene delay count} {
+    set pins {}
+    foreach path [find_timing_paths -scenes $scene -path_delay $delay \
+                      -group_path_count $count -slack_max 0.0] {
+        lappend pins [get_property $path endpoint]
+    }
+    return $pins
+}
+
 # A clock gate is clocked ahead of its registers, so a late enable such as
 # llr_ready's at the output stage meets its 57 ps setup time with little
 # room. Gates whose enable check fails take the SLVT flavour of the same
 # footprint (34 ps setup), which repair does not try, since the flow keeps
 # clock gates out of its cell choice. The swap needs no new wiring.
 set swapped 0
-foreach path [find_timing_paths -scenes slow -path_delay max -group_path_count 1000 -slack_max 0.0] {
-    set pin [get_property $path endpoint]
+foreach pin [failing_endpoints slow max 1000] {
+    if {[get_property $pin is_port]} {
+        continue
+    }
     set inst [sta::sta_to_db_inst [$pin instance]]
     set master [[$inst getMaster] getName]
     if {[regexp {^(ICGx\w+_ASAP7_75t_)(R|L)$} $master -> base flavour]} {
@@ -51,12 +66,12 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # Repair can leave a few hold endpoints (RSZ-0064) where the buffer it would
 # put at the driver costs another endpoint its setup. Those get a buffer at
-# their own pin, as long as the pin's setup slack can pay for it.
+# their own pin, as long as the pin's setup slack can pay for it. The pins
+# are read from the registers, with no path objects held across the edits.
 for {set round 0} {$round < 3} {incr round} {
     set pins {}
-    foreach path [find_timing_paths -scenes fast -path_delay min -group_path_count 100 -slack_max 0.0] {
-        set pin [get_property $path endpoint]
-        if {[get_property $pin is_port] || [get_property $pin slack_max] < 30.0} {
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin slack_min] >= 0.0 || [get_property $pin slack_max] < 30.0} {
             continue
         }
         lappend pins $pin
