@@ -9,7 +9,7 @@ open_stage 7_route
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-extract_routed 8_eco_before
+read_routed 7_route
 stage_report 8_eco_before
 
 # ----------------------------------------------------------------------------

@@ -168,6 +168,20 @@ proc check_antenna {file} {
 # The kit has one set of extraction rules. The SPEF is read once for each
 # corner, since a single read leaves the fast corner on estimated wires.
 
+# A stage that goes on routing reads the SPEF that the stage before it wrote:
+# extraction drops the router's patches from the database, and run
+# top_eco_1, which extracted before its repair, had its ECO route start from
+# over 100,000 markers.
+proc read_routed {name} {
+    set spef $::env(TOP_BUILD)/$name.spef
+    if {![file exists $spef]} {
+        fail "no parasitics at $spef"
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
 proc extract_routed {name} {
     if {![info exists ::process_corner]} {
         define_process_corner -ext_model_index 0 X
