@@ -31,3 +31,7 @@ signoff_top_2,top,signoff,-117.7,-5474,-28.3,0,346,8547.9,45e9815,first full sig
 mapbank_ir_1,sdm_mapbank,ir,n/a,n/a,n/a,n/a,n/a,n/a,a759fd4,partition IR with the M5 straps varied on mapbank_route_4 (grid rebuilt over the routing; estimate only): 0.12 um at 5.4 um 0.718/0.589%; 0.216 at 5.4 0.641/0.505%; 0.12 at 2.7 0.279/0.255% against 0.5%
 mapbank_grt_1,sdm_mapbank,grt,3.7,0.0,10.0,0,n/a,9079.2,19982e5,partition with M5 straps at 2.7 um through global route: no overflow; setup +3.7 ps (5.7 with 5.4 um); hold FF +10.0; M3 usage 40.6% (39.4%); floorplan check and early signoff pass; not routed
 top_route_2,top,route,n/a,n/a,n/a,0,4297,n/a,a496037,detailed route of top_grt_2 at 8 threads on a shared machine: 22960 markers after pass 0 (32757 in top_route_1), 4921 after pass 1 (9851) and 4297 after pass 2 (8932); stopped in pass 3 by the stop
+top_route_3,top,route,-47.4,-3408.1,-37.5,0,0,8398.5,f682a28,detailed route of top_grt_2 in 19 passes (3 h 25 min at 10 threads; 20.5 GB); 22960 4921 4297 350 69 markers after the first passes; antenna 0; views of mapbank_route_4
+eco_test_1,top,eco,n/a,n/a,n/a,n/a,n/a,n/a,f682a28,first run of flow/top/eco.tcl (1 thread) on top_route_1's routed database: setup repair -67.2 to -15.8 ps; hold 227 endpoints -33.0 to -13.3 ps with 251 buffers; then a segmentation fault in get_property on a path object
+eco_test_2,top,eco,n/a,n/a,n/a,0,n/a,n/a,f790060,flow/top/eco.tcl on top_route_1's routed database: 1517 nets to route again with no overflow; killed by the kernel for memory in the first detailed-route pass
+mapbank_route_5,sdm_mapbank,final,5.9,0.0,5.7,0,0,9082.7,f682a28,partition with M5 straps at 2.7 um (19982e5) routed from mapbank_grt_1: 0 markers after 7 passes (2 h 37 min at 4 threads); ECO -35.7 ps at cfg_alpha[2] then 5 buffers swapped to SLVT at finish; electrical 0; 65534 cells; SLVT 18.6%; SRAM clock window 53.3 ps against the flow's 50 ps (finish stage check fails)

@@ -35,19 +35,19 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Partition after clock tree and global route | closed at SS and FF | setup +5.9 ps, hold +9.9 ps, no overflow | mapbank_route_1 (0056531) |
 | Throughput | at least 1.9 cells per cycle | 2.0 cells per cycle (`FIGURE cells_per_cycle`) | bench `workload` (848389d) |
 | Lookup round trip | 8 cycles to the farthest bank | 8 cycles, every lane to every bank | `make bench-x` (c8776bd) |
-| Partition utilization | 53% | 53.0% placed, 54.4% routed | mapbank_place_6 (34ffc39), mapbank_route_4 (e0d6e9d) |
-| SLVT share | at most 32% | 18.6% partition routed, 8.0% top routed | mapbank_route_4 (e0d6e9d), top_route_1 (e817125) |
+| Partition utilization | 53% | 53.0% placed, 54.4% routed | mapbank_place_6 (34ffc39), mapbank_route_5 (f682a28) |
+| SLVT share | at most 32% | 18.6% partition routed, 7.6% top routed (before its ECO) | mapbank_route_5 (f682a28), top_route_3 (f682a28) |
 | Partition size | 24,000 cells planned, 48,000 ceiling | 59,179 synthesized | llr_units (94af7a0) |
 | Top size | 16,000 cells planned, 32,000 ceiling | 41,125 synthesized | top_place_5 (d14382f) |
 | Square die, channels 12 um | square, 12 um | 658.26 um square, channels 11.93 to 11.98 um | top_place_5 (d14382f) |
 | Testbench | every run passes against the model | 11 of 11 runs pass | sign-off `bench` (848389d) |
 | Coverage | 90% of lines and branches | top 99.7% and 99.6%, partition 100% and 100% | sign-off `coverage` (848389d) |
 | Mutants | 26 of 30 and 14 of 20 | top 30 and 19, partition 30 and 18 | sign-off `mutants` (848389d) |
-| Partition detailed route | no violation | 0 markers; setup +2.3 ps, hold +5.6 ps at FF and +24.5 ps at SS after the ECO; no electrical violation | mapbank_route_4 (e0d6e9d) |
+| Partition detailed route | no violation | with M5 straps at 2.7 um: 0 markers; setup +5.9 ps, hold +5.7 ps at FF and +26.1 ps at SS after the ECO and finish; no electrical violation; two SRAM clocks 53 ps from the registers' mean against the flow's own 50 ps window | mapbank_route_5 (f682a28) |
 | Partition sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (LVS, DRC on the deck's sample, gatesim, equiv, rtl, routing, slack, electrical among them); only ir open, listed in tb/pending | signoff_mapbank_2 (1441ad0) |
 | Scan shift | every chain shifts | partition 2 of 2 chains of 4,214 flops; top 17 of 17 chains (16 of 4,795 or 4,796 flops through the partitions, 244 at pclk), on the routed netlists | checks_2 (5d45897, on mapbank_route_4), scan_2 (45e9815, on top_route_1) |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.72% VDD and 0.59% VSS at TT, 30.1 mW, fed at 705 points a rail by the top's M7 straps (commit 33ee855) | signoff_mapbank_2 (1441ad0) |
-| Top detailed route and GDS | clean | 0 markers after 15 passes; before the ECO, setup -117.7 ps (371 endpoints) and hold -33.0 ps at FF | top_route_1 (e817125) |
+| Top detailed route and GDS | clean | rebuilt top: 0 markers after 19 passes; before the ECO, setup -47.4 ps (288 endpoints) and hold -37.5 ps at FF; its ECO was stopped in its detailed route, and no GDS of it exists | top_route_3 (f682a28, 7a1ab8c) |
 | Top global route congestion (review R8) | no overflow in the spine | no overflow with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_2 (3f7ce2b) |
 | Top rebuilt on the final views, global route | closed at SS and FF | setup met at SS but for 4 scan_in paths (-70.5 ps, out of func setup since a496037); hold -36.9 ps at FF at llr_ready | top_grt_2 (3f7ce2b) |
 | Flat timing, routed levels | setup and hold met at SS and FF in both modes | setup -117.7 ps at SS func; hold -68.5 ps at SS and -44.4 ps at FF func, -72.7 ps at SS shift; project targets 9 of 42 met (port budgets, boundary clocks at SS) | checks_2 (5d45897, on top_route_1 and mapbank_route_4) |
@@ -81,28 +81,36 @@ Closed:
 
 Open:
 
-* The routed top is the one of run top_route_1, from the flow before
-  commit 33ee855. Its sign-off misses come from that: the former scan
-  stitch (equiv, rtl), an older partition LEF (macros), partition feeds at
-  about 150 points a rail (ir) through via pads that break M7.W.2 (drc),
-  no ECO (slack, electrical), no scan_out buffers and the core reset's
-  first stage at the south edge (clocks).
-* The top rebuilt from the floorplan with the committed flow on the final
-  partition views reached global route with no overflow and setup met
-  but for the scan_in paths that func no longer times (run top_grt_2). Its
-  detailed route, ECO, GDS and sign-off have not run.
-* Hold at the llr_ready port misses by 36.9 ps at FF at global route, and
-  by 15.2 to 28.3 ps in run signoff_top_2. The output skid buffer's
-  registers are clocked about 130 ps after the register that the port's
-  delay refers to, and the 613 ps setup budget leaves the path no room for
-  a delay.
-* The partition's own drop, 0.72% on VDD and 0.59% on VSS against 0.5%,
-  lies along its M1 and M2 rails between M5 straps 5.4 um apart. With the
-  straps at 2.7 um the drop reads 0.28% and 0.26% (run mapbank_ir_1, a grid
-  rebuilt over the routed partition, so an estimate). The flow now has
-  that pitch, and the partition reached global route with it without
-  overflow and with timing within 2 ps (run mapbank_grt_1); its detailed
-  route, views and sign-off have not run.
+* The routed top with a GDS is the one of run top_route_1, from the flow
+  before commit 33ee855. Its sign-off misses come from that: the former
+  scan stitch (equiv, rtl), an older partition LEF (macros), partition
+  feeds at about 150 points a rail (ir) through via pads that break
+  M7.W.2 (drc), no ECO (slack, electrical), no scan_out buffers and the
+  core reset's first stage at the south edge (clocks).
+* The top rebuilt with the committed flow on the views of run
+  mapbank_route_4 routed with no marker (run top_route_3). Its ECO stage,
+  first run this way, repaired setup from -47.4 ps to +0.1 ps on its own
+  estimate and left hold at -21.0 ps at llr_ready, but was stopped in its
+  detailed route; no GDS or sign-off run of it exists. Since the
+  partition's abstract has changed with its grid (run mapbank_route_5),
+  the top is to be laid out again on the new views.
+* Hold at the llr_ready port misses by 36.9 ps at FF at global route and
+  by 15.2 to 28.3 ps in run signoff_top_2. The output stage's registers
+  are clocked 114 ps after the port's reference register at FF but 38 ps
+  before it at SS: their leaf buffers hang on the register tree through
+  about 100 um of wire, whose delay grows less from FF to SS than the
+  reference's cell chain does (runs/top_route_3.rst, section 4). The fix
+  is a clock branch for the output stage whose latency is made of cells
+  and near the mean at both corners; it needs the top's clock tree stage
+  changed and has not been tried.
+* The partition's finish stage fails its own check that each SRAM clock
+  lies within 50 ps of the registers' mean at SS: two of sixteen arrive
+  52.9 and 53.3 ps after it (run mapbank_route_5). Their paths are timed
+  with those arrivals and meet setup and hold.
+* The partition's ECO repairs hold before the new port buffers' nets have
+  parasitics, which put hold buffers on `cfg_alpha[2]` that drive long
+  wires; the finish stage's SLVT swap brought that path from -35.7 ps to
+  +5.9 ps (run mapbank_route_5).
 * Both levels are about 2.5 times their planned cell counts and above the
   ceilings that the limits files state (48,000 and 32,000). Synthesis passes
   the sign-off size bar of 1.5 times those figures. The reasons are in
