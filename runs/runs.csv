@@ -35,3 +35,4 @@ top_route_3,top,route,-47.4,-3408.1,-37.5,0,0,8398.5,f682a28,detailed route of t
 eco_test_1,top,eco,n/a,n/a,n/a,n/a,n/a,n/a,f682a28,first run of flow/top/eco.tcl (1 thread) on top_route_1's routed database: setup repair -67.2 to -15.8 ps; hold 227 endpoints -33.0 to -13.3 ps with 251 buffers; then a segmentation fault in get_property on a path object
 eco_test_2,top,eco,n/a,n/a,n/a,0,n/a,n/a,f790060,flow/top/eco.tcl on top_route_1's routed database: 1517 nets to route again with no overflow; killed by the kernel for memory in the first detailed-route pass
 mapbank_route_5,sdm_mapbank,final,5.9,0.0,5.7,0,0,9082.7,f682a28,partition with M5 straps at 2.7 um (19982e5) routed from mapbank_grt_1: 0 markers after 7 passes (2 h 37 min at 4 threads); ECO -35.7 ps at cfg_alpha[2] then 5 buffers swapped to SLVT at finish; electrical 0; 65534 cells; SLVT 18.6%; SRAM clock window 53.3 ps against the flow's 50 ps (finish stage check fails)
+signoff_mapbank_3,sdm_mapbank,signoff,5.9,0.0,5.7,0,0,9082.7,7a1ab8c,full signoff run on mapbank_route_5 (M5 straps at 2.7 um): SIGNOFF PASS with 28 checks passed and 6 not applicable; ir 0.28% VDD 0.26% VSS; power 30.13 mW; 73 min at -j 4 beside the top's ECO

@@ -44,9 +44,9 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Coverage | 90% of lines and branches | top 99.7% and 99.6%, partition 100% and 100% | sign-off `coverage` (848389d) |
 | Mutants | 26 of 30 and 14 of 20 | top 30 and 19, partition 30 and 18 | sign-off `mutants` (848389d) |
 | Partition detailed route | no violation | with M5 straps at 2.7 um: 0 markers; setup +5.9 ps, hold +5.7 ps at FF and +26.1 ps at SS after the ECO and finish; no electrical violation; two SRAM clocks 53 ps from the registers' mean against the flow's own 50 ps window | mapbank_route_5 (f682a28) |
-| Partition sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass (LVS, DRC on the deck's sample, gatesim, equiv, rtl, routing, slack, electrical among them); only ir open, listed in tb/pending | signoff_mapbank_2 (1441ad0) |
+| Partition sign-off, full run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (LVS, DRC on the deck's sample, gatesim, equiv, rtl, routing, slack, electrical, ir among them), 6 not applicable | signoff_mapbank_3 (7a1ab8c, on mapbank_route_5) |
 | Scan shift | every chain shifts | partition 2 of 2 chains of 4,214 flops; top 17 of 17 chains (16 of 4,795 or 4,796 flops through the partitions, 244 at pclk), on the routed netlists | checks_2 (5d45897, on mapbank_route_4), scan_2 (45e9815, on top_route_1) |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.72% VDD and 0.59% VSS at TT, 30.1 mW, fed at 705 points a rail by the top's M7 straps (commit 33ee855) | signoff_mapbank_2 (1441ad0) |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.28% VDD and 0.26% VSS at TT, 30.1 mW, M5 straps at 2.7 um, fed by the top's M7 straps (commit 33ee855) | signoff_mapbank_3 (7a1ab8c, on mapbank_route_5) |
 | Top detailed route and GDS | clean | rebuilt top: 0 markers after 19 passes; before the ECO, setup -47.4 ps (288 endpoints) and hold -37.5 ps at FF; its ECO was stopped in its detailed route, and no GDS of it exists | top_route_3 (f682a28, 7a1ab8c) |
 | Top global route congestion (review R8) | no overflow in the spine | no overflow with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_2 (3f7ce2b) |
 | Top rebuilt on the final views, global route | closed at SS and FF | setup met at SS but for 4 scan_in paths (-70.5 ps, out of func setup since a496037); hold -36.9 ps at FF at llr_ready | top_grt_2 (3f7ce2b) |
@@ -70,9 +70,9 @@ Closed:
   partition's own views with its mirrored copies on track.
 
 * The RTL is frozen at commit 34ffc39 (specification, section 13).
-* The partition routed to GDS with no marker, its ECO and views, and its
-  full sign-off run at SIGNOFF OPEN with only the IR drop open
-  (runs/signoff_mapbank_2.rst); both rows are in tb/pending.
+* The partition, with M5 straps at 2.7 um, routed to GDS with no marker,
+  its ECO and views (runs/mapbank_route_5.rst), and its full sign-off run
+  at SIGNOFF PASS (runs/signoff_mapbank_3.rst).
 * The top routed to GDS with no marker (runs/top_route_1.rst), and its
   full sign-off run to its verdict (runs/signoff_top_2.rst): SIGNOFF FAIL,
   with 20 checks passed and every miss on a row of tb/pending.
