@@ -36,3 +36,8 @@ eco_test_1,top,eco,n/a,n/a,n/a,n/a,n/a,n/a,f682a28,first run of flow/top/eco.tcl
 eco_test_2,top,eco,n/a,n/a,n/a,0,n/a,n/a,f790060,flow/top/eco.tcl on top_route_1's routed database: 1517 nets to route again with no overflow; killed by the kernel for memory in the first detailed-route pass
 mapbank_route_5,sdm_mapbank,final,5.9,0.0,5.7,0,0,9082.7,f682a28,partition with M5 straps at 2.7 um (19982e5) routed from mapbank_grt_1: 0 markers after 7 passes (2 h 37 min at 4 threads); ECO -35.7 ps at cfg_alpha[2] then 5 buffers swapped to SLVT at finish; electrical 0; 65534 cells; SLVT 18.6%; SRAM clock window 53.3 ps against the flow's 50 ps (finish stage check fails)
 signoff_mapbank_3,sdm_mapbank,signoff,5.9,0.0,5.7,0,0,9082.7,7a1ab8c,full signoff run on mapbank_route_5 (M5 straps at 2.7 um): SIGNOFF PASS with 28 checks passed and 6 not applicable; ir 0.28% VDD 0.26% VSS; power 30.13 mW; 73 min at -j 4 beside the top's ECO
+top_eco_1,top,eco,n/a,n/a,n/a,n/a,n/a,n/a,f790060,flow/top/eco.tcl on top_route_3 (10 threads): extracted before repair, which drops the router's patches; 102756 markers at 10% of the first ECO route pass; stopped by hand; fixed in 7a1ab8c
+top_eco_2,top,eco,n/a,n/a,n/a,0,n/a,n/a,7a1ab8c,flow/top/eco.tcl on top_route_3 reading 7_route.spef: 71 markers at 10% of the first route pass; killed by the kernel for memory at 30% beside the partition's ECO
+top_eco_3,top,eco,0.1,0.0,-21.0,0,5323,n/a,7a1ab8c,flow/top/eco.tcl on top_route_3: repair estimates (router SPEF and wire load models for new nets) setup -47.4 to +0.1 ps and hold TNS -1535.9 to -38.3 ps; 1646 nets rerouted with no overflow; 5323 markers after the first route pass (58 min); stopped in the second pass; no routed result
+probe_llr_1,top,grt,7.3,n/a,-24.7,n/a,n/a,n/a,f682a28,clock paths of the llr_ready hold endpoints on top_grt_2 (global-route parasitics): output-stage registers 114 ps after the port reference at FF and 38 ps before it at SS; see runs/top_route_3.rst section 4
+ci_7a1ab8c,ci,ci,n/a,n/a,n/a,n/a,n/a,n/a,7a1ab8c,dry run of .ci/run on a clean worktree with an empty HOME: rc 0 in 2518 s on a loaded machine

@@ -75,8 +75,8 @@ Setup is 70 ps better than run top_route_1's before its (absent) ECO,
 4. Hold at llr_ready: where the window goes
 ===========================================
 
-A session of its own read the global route of run top_grt_2 (global-route
-parasitics, no OCV, as the flow times) and reported the two failing hold
+Run probe_llr_1, a session of its own, read the global route of run
+top_grt_2 (global-route parasitics, no OCV, as the flow times) and reported the two failing hold
 endpoints with their clock paths expanded. The port delays count from the
 register that ``at_mean_arrival`` chose, a lookup-FIFO register of lane
 station 7 behind a chain of eleven delay buffers and a clock gate::
