@@ -88,10 +88,11 @@ Open:
   M7.W.2 (drc), no ECO (slack, electrical), no scan_out buffers and the
   core reset's first stage at the south edge (clocks).
 * The top rebuilt with the committed flow on the views of run
-  mapbank_route_4 routed with no marker (run top_route_3). Its ECO stage,
-  first run this way, repaired setup from -47.4 ps to +0.1 ps on its own
-  estimate and left hold at -21.0 ps at llr_ready, but was stopped in its
-  detailed route; no GDS or sign-off run of it exists. Since the
+  mapbank_route_4 routed with no marker (run top_route_3, commit
+  f682a28). Its ECO stage repaired setup from -47.4 ps to +0.1 ps on its
+  own estimate and left hold at -21.0 ps at llr_ready, but was stopped in
+  its detailed route (run top_eco_3, commit 7a1ab8c); no GDS or sign-off
+  run of it exists. Since the
   partition's abstract has changed with its grid (run mapbank_route_5),
   the top is to be laid out again on the new views.
 * Hold at the llr_ready port misses by 36.9 ps at FF at global route and
@@ -99,18 +100,19 @@ Open:
   are clocked 114 ps after the port's reference register at FF but 38 ps
   before it at SS: their leaf buffers hang on the register tree through
   about 100 um of wire, whose delay grows less from FF to SS than the
-  reference's cell chain does (runs/top_route_3.rst, section 4). The fix
+  reference's cell chain does (run probe_llr_1, commit f682a28;
+  runs/top_route_3.rst, section 4). The fix
   is a clock branch for the output stage whose latency is made of cells
   and near the mean at both corners; it needs the top's clock tree stage
   changed and has not been tried.
 * The partition's finish stage fails its own check that each SRAM clock
   lies within 50 ps of the registers' mean at SS: two of sixteen arrive
-  52.9 and 53.3 ps after it (run mapbank_route_5). Their paths are timed
+  52.9 and 53.3 ps after it (run mapbank_route_5, commit f682a28). Their paths are timed
   with those arrivals and meet setup and hold.
 * The partition's ECO repairs hold before the new port buffers' nets have
   parasitics, which put hold buffers on `cfg_alpha[2]` that drive long
   wires; the finish stage's SLVT swap brought that path from -35.7 ps to
-  +5.9 ps (run mapbank_route_5).
+  +5.9 ps (run mapbank_route_5, commit f682a28).
 * Both levels are about 2.5 times their planned cell counts and above the
   ceilings that the limits files state (48,000 and 32,000). Synthesis passes
   the sign-off size bar of 1.5 times those figures. The reasons are in
