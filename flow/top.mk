@@ -137,7 +137,7 @@ $(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/4_1_global.odb flow/top/repair.tcl $(T
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_2_repair.odb flow/top/detail_place.tcl $(TOP_COMMON)
 	$(call top_stage,flow/top/detail_place.tcl,4_3_detail)
 
-$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/top/cts.tcl $(TOP_ROUTE_COMMON)
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/output_branch.tcl $(TOP_ROUTE_COMMON)
 	$(call top_stage,flow/top/cts.tcl,5_cts)
 
 $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb flow/top/global_route.tcl $(TOP_ROUTE_COMMON)

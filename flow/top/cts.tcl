@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/tree_route.tcl
+source [file dirname [info script]]/output_branch.tcl
 
 open_stage 4_place
 set_dont_use $::env(DONT_USE_CELLS)
@@ -27,6 +28,10 @@ detailed_placement -max_displacement $legal_reach
 # are read again with the tree in place.
 set ::clock_tree_built 1
 load_constraints
+estimate_parasitics -placement
+
+build_output_branch
+detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 clock_report 5_cts_tree
 
