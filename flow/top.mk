@@ -146,7 +146,7 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb flow/top/global_route.tcl $(TOP_R
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/top/detail_route.tcl $(TOP_ROUTE_COMMON)
 	$(call top_stage,flow/top/detail_route.tcl,7_route)
 
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl $(TOP_ROUTE_COMMON)
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/output_branch.tcl $(TOP_ROUTE_COMMON)
 	$(call top_stage,flow/top/eco.tcl,8_eco)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_eco.odb flow/top/finish.tcl $(TOP_ROUTE_COMMON)

@@ -31,6 +31,8 @@ load_constraints
 estimate_parasitics -placement
 
 build_output_branch
+build_output_gates 1
+report_output_stage [output_control_pins]
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 clock_report 5_cts_tree

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/tree_route.tcl
+source [file dirname [info script]]/output_branch.tcl
 
 set ::clock_tree_built 1
 open_stage 7_route
@@ -56,6 +57,20 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# A clock tree stage that did not yet give the output stage's gates one
+# level of buffers (output_branch.tcl) is made up for here, on the routed
+# parasitics; new nets have none until the stage's extraction. The gates'
+# former clock nets lose a load, so they are routed again too.
+set moved_nets {}
+if {![output_gates_built]} {
+    foreach gate [output_stage_gates] {
+        lappend moved_nets [[$gate findITerm CLK] getNet]
+    }
+    build_output_gates 0
+}
+tune_output_branch
+report_output_stage [output_control_pins]
 
 # Some routed wires carry far more load than the global route's estimate:
 # after run top_route_1, a 100 fF wire reached its register with 1,368 ps of
@@ -114,6 +129,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $moved_nets {
+    dict set touched [$net getName] $net
 }
 puts "eco: [dict size $touched] nets to route again"
 

@@ -191,3 +191,255 @@ proc build_output_branch {} {
                   [mean_of $control $scene] [register_mean $scene]]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Output stage clock gates
+# ----------------------------------------------------------------------------
+# llr_ready also enables the output stage's clock gate, whose clock arrives
+# ahead of its registers by the gate and the tree below it. With three levels
+# of tree buffers under an RVT gate, the enable missed setup by 27 ps at SS
+# after the clock tree and by 50 ps after global route (run top_grt_3). The
+# registers of each gate stand within about 10 x 25 um, so one level of
+# strong buffers clocks them. The gates then move down the output branch to
+# the stage whose arrival, with the shorter tree, brings their registers
+# nearest the mean, which gives the enable that much more time.
+
+set ::output_gate_master   ICGx5_ASAP7_75t_L
+set ::output_gate_buffer   BUFx24_ASAP7_75t_L
+set ::output_gate_fanout   40
+
+proc output_stage_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "u_output_skid.*" [$inst getName]] &&
+            [string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    if {![llength $gates]} {
+        fail "the output stage has no clock gate"
+    }
+    return $gates
+}
+
+# The buffers below a gate and the clock pins that they reach
+proc gate_tree {gate} {
+    set buffers {}
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst getFirstOutput] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $buffers $sinks]
+}
+
+proc sink_pins {iterms} {
+    set pins {}
+    foreach iterm $iterms {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    return $pins
+}
+
+# One level of buffers under the gate, each over a run of registers in
+# order along the longer side of their box
+proc flatten_gate_tree {gate index} {
+    set block [ord::get_db_block]
+    lassign [gate_tree $gate] buffers sinks
+    set gclk [[$gate findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+    }
+    foreach buffer $buffers {
+        set net [[$buffer getFirstOutput] getNet]
+        odb::dbInst_destroy $buffer
+        if {$net ne $gclk} {
+            odb::dbNet_destroy $net
+        }
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >=
+                    [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+    set order {}
+    foreach iterm $sinks x $xs y $ys {
+        lappend order [list $iterm $x $y]
+    }
+    set order [lsort -integer -index $axis $order]
+    set count [expr {([llength $order] + $::output_gate_fanout - 1) / $::output_gate_fanout}]
+    set size [expr {([llength $order] + $count - 1) / $count}]
+    set master [[ord::get_db] findMaster $::output_gate_buffer]
+    for {set i 0} {$i < $count} {incr i} {
+        set group [lrange $order [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+        set buffer [odb::dbInst_create $block $master output_gate_${index}_buf_$i]
+        set net [odb::dbNet_create $block output_gate_${index}_clk_$i]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $gclk
+        [$buffer findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach entry $group {
+            lassign $entry iterm sink_x sink_y
+            $iterm connect $net
+            incr x $sink_x
+            incr y $sink_y
+        }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+    }
+    $gate swapMaster [[ord::get_db] findMaster $::output_gate_master]
+    puts [format "output gate %s: %d buffers replaced by %d over %d registers" \
+              [$gate getName] [llength $buffers] $count [llength $sinks]]
+}
+
+# The clock nets of the output branch, from its tap to its last stage, with
+# the pin that drives each
+proc output_branch_nets {} {
+    set block [ord::get_db_block]
+    set first [$block findInst output_ctl_clkbuf_0]
+    if {$first eq "NULL"} {
+        fail "the output branch is missing"
+    }
+    set tap [[$first findITerm A] getNet]
+    set nets [list [list $tap [[$tap getFirstOutput] getInst]]]
+    for {set i 0} {[set buffer [$block findInst output_ctl_clkbuf_$i]] ne "NULL"} {incr i} {
+        lappend nets [list [[$buffer findITerm Y] getNet] $buffer]
+    }
+    return $nets
+}
+
+# With estimate set, each pass estimates the parasitics from the placement;
+# on a routed database the router's parasitics stand and new nets have none.
+proc retap_output_gates {gates estimate} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        if {$estimate} {
+            estimate_parasitics -placement
+        }
+        set mean [register_mean slow]
+        foreach gate $gates {
+            set clock_pin [get_pins [$gate getName]/CLK]
+            set sinks [sink_pins [lindex [gate_tree $gate] 1]]
+            set delay [expr {[mean_of $sinks slow] - [get_property $clock_pin arrival_max_rise]}]
+            set best ""
+            foreach entry [output_branch_nets] {
+                lassign $entry net driver
+                set out [$driver getFirstOutput]
+                set arrival [get_property [get_pins [$driver getName]/[[$out getMTerm] getName]] arrival_max_rise]
+                set error [expr {abs($arrival + $delay - $mean)}]
+                if {$best eq "" || $error < [lindex $best 0]} {
+                    set best [list $error $net $arrival]
+                }
+            }
+            lassign $best error net arrival
+            set clock [$gate findITerm CLK]
+            if {[$clock getNet] ne $net} {
+                $clock disconnect
+                $clock connect $net
+            }
+            puts [format "pass %d gate %s on %s: tap %.1f ps, gate and tree %.1f ps, mean %.1f ps" \
+                      $pass [$gate getName] [$net getName] $arrival $delay $mean]
+        }
+    }
+}
+
+# Clock pins of the registers at the end of the output branch
+proc output_control_pins {} {
+    set net [lindex [lindex [output_branch_nets] end] 0]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {![llength $pins]} {
+        fail "the output branch ends on no register"
+    }
+    return $pins
+}
+
+proc report_output_stage {control} {
+    foreach scene {slow fast} {
+        set line [format "output stage at %s: mean %.1f ps, control registers %.1f ps" \
+                      $scene [register_mean $scene] [mean_of $control $scene]]
+        foreach gate [output_stage_gates] {
+            append line [format ", %s %.1f ps" [$gate getName] \
+                             [mean_of [sink_pins [lindex [gate_tree $gate] 1]] $scene]]
+        }
+        puts $line
+    }
+}
+
+# Whether the gates' trees are already one level of buffers
+proc output_gates_built {} {
+    return [expr {[[ord::get_db_block] findInst output_gate_0_buf_0] ne "NULL"}]
+}
+
+proc build_output_gates {estimate} {
+    set gates [output_stage_gates]
+    set index 0
+    foreach gate $gates {
+        flatten_gate_tree $gate $index
+        incr index
+    }
+    retap_output_gates $gates $estimate
+}
+
+# On routed parasitics the register mean can move from where the clock tree
+# stage measured it: after global route the control registers sat 36 ps
+# before it at SS (run top_grt_3). The ECO adds stages at the end of the
+# branch, each as slow as its last stage, to bring them back. A branch that
+# arrives late is only reported, since its earlier stages carry the gates.
+proc tune_output_branch {} {
+    set block [ord::get_db_block]
+    set control [output_control_pins]
+    set mean [register_mean slow]
+    set arrival [mean_of $control slow]
+    set nets [output_branch_nets]
+    set last [lindex [lindex $nets end] 1]
+    set step [expr {[get_property [get_pins [$last getName]/Y] arrival_max_rise] -
+                    [get_property [get_pins [$last getName]/A] arrival_max_rise]}]
+    if {$step < 5.0} {
+        fail "output stage branch: a stage of [format %.1f $step] ps"
+    }
+    set add [expr {int(round(($mean - $arrival) / $step))}]
+    puts [format "output branch: control registers %.1f ps, mean %.1f ps, %.1f ps a stage: %d stages to add" \
+              $arrival $mean $step $add]
+    if {$add <= 0} {
+        return
+    }
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set first [expr {[llength $nets] - 1}]
+    lassign [$last getLocation] x y
+    set driver [lindex [lindex $nets end] 0]
+    for {set i $first} {$i < $first + $add} {incr i} {
+        set buffer [odb::dbInst_create $block $master output_ctl_clkbuf_$i]
+        set net [odb::dbNet_create $block output_ctl_clk_$i]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $driver
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set driver $net
+    }
+    foreach pin $control {
+        set clock [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+        $clock disconnect
+        $clock connect $driver
+    }
+}
