@@ -102,6 +102,11 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Only new and resized cells may move, so the rest of the routing stands.
+# They keep the one-site padding of the earlier stages. Run top_eco_4
+# legalized them without it and stopped in its third route pass on a scan
+# flop's SE pin that had no access point (DRT-1231); whether a new
+# neighbour took that access was not checked.
+set_placement_padding -global -left 1 -right 1
 set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
