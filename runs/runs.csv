@@ -41,3 +41,11 @@ top_eco_2,top,eco,n/a,n/a,n/a,0,n/a,n/a,7a1ab8c,flow/top/eco.tcl on top_route_3 
 top_eco_3,top,eco,0.1,0.0,-21.0,0,5323,n/a,7a1ab8c,flow/top/eco.tcl on top_route_3: repair estimates (router SPEF and wire load models for new nets) setup -47.4 to +0.1 ps and hold TNS -1535.9 to -38.3 ps; 1646 nets rerouted with no overflow; 5323 markers after the first route pass (58 min); stopped in the second pass; no routed result
 probe_llr_1,top,grt,7.3,n/a,-24.7,n/a,n/a,n/a,f682a28,clock paths of the llr_ready hold endpoints on top_grt_2 (global-route parasitics): output-stage registers 114 ps after the port reference at FF and 38 ps before it at SS; see runs/top_route_3.rst section 4
 ci_7a1ab8c,ci,ci,n/a,n/a,n/a,n/a,n/a,n/a,7a1ab8c,dry run of .ci/run on a clean worktree with an empty HOME: rc 0 in 2518 s on a loaded machine
+top_place_8,top,place,9.4,0.0,-45.2,n/a,n/a,7442.1,20d5110,top from the floorplan on mapbank_route_5's views (obstructions moved by up to 0.1 um) with top_route_3's synthesis; 14 threads; ideal clocks
+top_grt_3,top,grt,-50.2,-67.5,9.3,0,n/a,8362.3,e6fc57c,clock tree with the output stage's control registers on a branch of their own (SS 794.9 / FF 510.5 ps against means 801.5 / 507.8) and global route at 8 threads; no overflow; the 3 setup misses all start at llr_ready (clock gate enable -50.2 ps; llr_valid -15.7; in_ready -1.6); hold met; see runs/top_grt_3.rst
+top_eco_4,top,eco,0.1,0.0,-21.0,0,969,n/a,7a1ab8c,flow/top/eco.tcl on top_route_3 with mapbank_route_5's Liberty views (its database keeps the earlier abstract) at 10 threads: repair as in top_eco_3; 1642 nets rerouted; 5255 markers after the first route pass and 969 after the second; stopped in the third with DRT-1231 (a scan flop's SE pin without access point); no result
+probe_clk_1,top,grt,n/a,n/a,n/a,n/a,n/a,n/a,20d5110,late clock arrival of each register at both corners on top_grt_2's global route: in_ready +73.4 / +60.8 ps and llr_valid +58.0 / +46.5 ps from the mean at SS / FF (the latest registers); gated and ungated registers share the mean; see runs/top_grt_3.rst section 3
+probe_branch_1,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,e6fc57c,the output branch of flow/top/output_branch.tcl on top_route_3's clock tree stage: 3 stages put the control registers 7 ps before the mean at SS and 5 ps after it at FF
+probe_gates_1,top,cts,43.7,n/a,n/a,n/a,n/a,n/a,28ff1b9,output-stage clock gates flattened to one level of BUFx24 and moved down the branch on top_grt_3's clock tree stage (placement parasitics): gate enable -35.6 to +43.7 ps at SS; gated registers +6.3 / +7.6 ps from the mean at SS / FF; leaf slew 27 to 32 ps
+probe_gates_2,top,grt,46.3,n/a,n/a,0,n/a,n/a,28ff1b9,the ECO stage's part of the same change on top_grt_3's global route (new nets unestimated): gate enable +46.3 ps; one branch stage added brings the control registers from -35.9 to -14.4 ps at SS; their setup then -9.4 ps (in_ready) and -23.5 ps (llr_valid) with global route's hold buffers on llr_ready
+top_cts_test_1,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,28ff1b9,the clock tree stage of commit 28ff1b9 on top_place_8 (1 thread; a folder of its own): output branch of 5 stages and both gates flattened and moved to its second stage; control registers 795.7 / 507.7 ps and gated registers 805.4 / 514.2 ps against means 802.5 / 508.5 ps at SS / FF

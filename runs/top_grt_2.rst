@@ -105,7 +105,7 @@ clock latencies of 770 to 900 ps at SS, and a register tree whose skew is
 3. Congestion map
 =================
 
-``runs/top_congestion.png`` (``flow/top/congestion_png.py`` on this run's
+``runs/top_congestion_2.png`` (``flow/top/congestion_png.py`` on this run's
 ``6_grt.odb``) shows the fullest signal layer of each gcell against its
 derated capacity; no gcell is over. Against ``runs/top_congestion_1.png``
 (run top_grt_1), the whole spine reads fuller because M2 and M3 keep less

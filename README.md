@@ -48,8 +48,8 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Scan shift | every chain shifts | partition 2 of 2 chains of 4,214 flops; top 17 of 17 chains (16 of 4,795 or 4,796 flops through the partitions, 244 at pclk), on the routed netlists | checks_2 (5d45897, on mapbank_route_4), scan_2 (45e9815, on top_route_1) |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.28% VDD and 0.26% VSS at TT, 30.1 mW, M5 straps at 2.7 um, fed by the top's M7 straps (commit 33ee855) | signoff_mapbank_3 (7a1ab8c, on mapbank_route_5) |
 | Top detailed route and GDS | clean | rebuilt top: 0 markers after 19 passes; before the ECO, setup -47.4 ps (288 endpoints) and hold -37.5 ps at FF; its ECO was stopped in its detailed route, and no GDS of it exists | top_route_3 (f682a28, 7a1ab8c) |
-| Top global route congestion (review R8) | no overflow in the spine | no overflow with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_2 (3f7ce2b) |
-| Top rebuilt on the final views, global route | closed at SS and FF | setup met at SS but for 4 scan_in paths (-70.5 ps, out of func setup since a496037); hold -36.9 ps at FF at llr_ready | top_grt_2 (3f7ce2b) |
+| Top global route congestion (review R8) | no overflow in the spine | no overflow (0 of 1154 x 1154 gcells over capacity) with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_3 (e6fc57c) |
+| Top rebuilt on the final views, global route | closed at SS and FF | on mapbank_route_5's views: no overflow; hold met at FF (+9.3 ps); setup met at SS but for 3 paths from llr_ready: the output stage's clock gate enable -50.2 ps, llr_valid -15.7 ps, in_ready -1.6 ps | top_grt_3 (e6fc57c) |
 | Flat timing, routed levels | setup and hold met at SS and FF in both modes | setup -117.7 ps at SS func; hold -68.5 ps at SS and -44.4 ps at FF func, -72.7 ps at SS shift; project targets 9 of 42 met (port budgets, boundary clocks at SS) | checks_2 (5d45897, on top_route_1 and mapbank_route_4) |
 | Top sign-off, full run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (LVS, routing, gatesim, power, crossings, mutants among them); drc fails M7.W.2 at 346 via pads of the former grid; equiv, rtl, macros, electrical, slack, clocks and ir open; every miss now in tb/pending | signoff_top_2 (45e9815, on top_route_1) |
 | Static IR drop, top | 2.5% | 3.15% VDD and 3.14% VSS, worst in the partitions, fed at about 150 points a rail by the grid of top_route_1 | signoff_top_1 (e4da616) |
@@ -95,16 +95,20 @@ Open:
   run of it exists. Since the
   partition's abstract has changed with its grid (run mapbank_route_5),
   the top is to be laid out again on the new views.
-* Hold at the llr_ready port misses by 36.9 ps at FF at global route and
-  by 15.2 to 28.3 ps in run signoff_top_2. The output stage's registers
-  are clocked 114 ps after the port's reference register at FF but 38 ps
-  before it at SS: their leaf buffers hang on the register tree through
-  about 100 um of wire, whose delay grows less from FF to SS than the
-  reference's cell chain does (run probe_llr_1, commit f682a28;
-  runs/top_route_3.rst, section 4). The fix
-  is a clock branch for the output stage whose latency is made of cells
-  and near the mean at both corners; it needs the top's clock tree stage
-  changed and has not been tried.
+* Timing at the llr_ready port. The output stage's valid and ready
+  registers were the latest registers of the tree, 58 to 73 ps after the
+  mean at SS and 46 to 61 ps at FF (run probe_clk_1, which corrects the
+  reading of probe_llr_1), so hold repair loaded llr_ready and neither
+  setup at SS nor hold at FF closed. Since commit e6fc57c the clock tree
+  stage clocks them through a branch of tree buffers that puts them within
+  7 ps of the mean at both corners (run top_grt_3). After global route the
+  mean moved 18 ps later at SS while the branch did not, and the output
+  stage's clock gate, clocked 114 ps ahead of its registers, missed its
+  enable's setup by 50.2 ps. Commit 28ff1b9 gives each output gate one
+  level of buffers and moves it down the branch (enable +46.3 ps on the
+  same global route, run probe_gates_2), and the ECO stage adds branch
+  stages on routed parasitics; llr_valid and in_ready then read -23.5 and
+  -9.4 ps of setup before the ECO's repair. Not yet run on a routed top.
 * The partition's finish stage fails its own check that each SRAM clock
   lies within 50 ps of the registers' mean at SS: two of sixteen arrive
   52.9 and 53.3 ps after it (run mapbank_route_5, commit f682a28). Their paths are timed
