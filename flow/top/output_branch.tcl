@@ -46,37 +46,19 @@ proc register_mean {scene} {
 proc output_stage_branch {stages} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set gates {}
+    set gates [output_stage_gates]
     set flops {}
     foreach inst [$block getInsts] {
-        if {![string match "u_output_skid.*" [$inst getName]]} continue
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            lappend gates $inst
-        } elseif {[regexp {^(SDF|DFF)} $master]} {
+        if {[string match "u_output_skid.*" [$inst getName]] &&
+            [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
             lappend flops $inst
         }
     }
-    if {![llength $gates]} {
-        fail "the output stage has no clock gate"
-    }
     # Registers below the gates, through the tree's buffers
     set gated {}
-    set nets {}
     foreach gate $gates {
-        lappend nets [[$gate findITerm GCLK] getNet]
-    }
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst getFirstOutput] getNet]
-            } else {
-                dict set gated [$inst getName] 1
-            }
+        foreach iterm [lindex [gate_tree $gate] 1] {
+            dict set gated [[$iterm getInst] getName] 1
         }
     }
     set control {}
