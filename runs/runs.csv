@@ -50,3 +50,4 @@ probe_gates_1,top,cts,43.7,n/a,n/a,n/a,n/a,n/a,28ff1b9,output-stage clock gates 
 probe_gates_2,top,grt,46.3,n/a,n/a,0,n/a,n/a,28ff1b9,the ECO stage's part of the same change on top_grt_3's global route (new nets unestimated): gate enable +46.3 ps; one branch stage added brings the control registers from -35.9 to -14.4 ps at SS; their setup then -9.4 ps (in_ready) and -23.5 ps (llr_valid) with global route's hold buffers on llr_ready
 top_cts_test_1,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,28ff1b9,the clock tree stage of commit 28ff1b9 on top_place_8 (1 thread; a folder of its own): output branch of 5 stages and both gates flattened and moved to its second stage; control registers 795.7 / 507.7 ps and gated registers 805.4 / 514.2 ps against means 802.5 / 508.5 ps at SS / FF
 ci_d552113,ci,ci,n/a,n/a,n/a,n/a,n/a,n/a,d552113,dry run of .ci/run on a clean worktree with an empty HOME: rc 0 in 3215 s at nice 10 beside the top's detailed route
+top_route_4,top,route,-46.4,-2571.5,-9.2,0,0,8362.3,e6fc57c,detailed route of top_grt_3 in 8 passes (22486 4375 3602 188 10 2 2 0; 1 h 59 min at 14 threads; 20.6 GB); antenna 0; worst setup across the crossbar and in the smoother; no llr_ready path among the worst

@@ -95,6 +95,6 @@ the limit.
 4. Pictures
 ===========
 
-``runs/top_route.png`` is the routed top (partitions in green; filler not
+``runs/top_route_1.png`` is the routed top (partitions in green; filler not
 drawn), and ``runs/top_congestion_1.png`` the congestion map of run
 top_grt_1.

@@ -36,7 +36,7 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Throughput | at least 1.9 cells per cycle | 2.0 cells per cycle (`FIGURE cells_per_cycle`) | bench `workload` (848389d) |
 | Lookup round trip | 8 cycles to the farthest bank | 8 cycles, every lane to every bank | `make bench-x` (c8776bd) |
 | Partition utilization | 53% | 53.0% placed, 54.4% routed | mapbank_place_6 (34ffc39), mapbank_route_5 (f682a28) |
-| SLVT share | at most 32% | 18.6% partition routed, 7.6% top routed (before its ECO) | mapbank_route_5 (f682a28), top_route_3 (f682a28) |
+| SLVT share | at most 32% | 18.6% partition routed, 7.8% top routed (before its ECO) | mapbank_route_5 (f682a28), top_route_4 (e6fc57c) |
 | Partition size | 24,000 cells planned, 48,000 ceiling | 59,179 synthesized | llr_units (94af7a0) |
 | Top size | 16,000 cells planned, 32,000 ceiling | 41,125 synthesized | top_place_5 (d14382f) |
 | Square die, channels 12 um | square, 12 um | 658.26 um square, channels 11.93 to 11.98 um | top_place_5 (d14382f) |
@@ -47,7 +47,7 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Partition sign-off, full run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (LVS, DRC on the deck's sample, gatesim, equiv, rtl, routing, slack, electrical, ir among them), 6 not applicable | signoff_mapbank_3 (7a1ab8c, on mapbank_route_5) |
 | Scan shift | every chain shifts | partition 2 of 2 chains of 4,214 flops; top 17 of 17 chains (16 of 4,795 or 4,796 flops through the partitions, 244 at pclk), on the routed netlists | checks_2 (5d45897, on mapbank_route_4), scan_2 (45e9815, on top_route_1) |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.28% VDD and 0.26% VSS at TT, 30.1 mW, M5 straps at 2.7 um, fed by the top's M7 straps (commit 33ee855) | signoff_mapbank_3 (7a1ab8c, on mapbank_route_5) |
-| Top detailed route and GDS | clean | rebuilt top: 0 markers after 19 passes; before the ECO, setup -47.4 ps (288 endpoints) and hold -37.5 ps at FF; its ECO was stopped in its detailed route, and no GDS of it exists | top_route_3 (f682a28, 7a1ab8c) |
+| Top detailed route and GDS | clean | top on mapbank_route_5's views: 0 markers after 8 passes, antenna 0; before the ECO, setup -46.4 ps at SS (220 endpoints) and hold -9.2 ps at FF (4); no ECO, GDS or sign-off run of it yet | top_route_4 (e6fc57c) |
 | Top global route congestion (review R8) | no overflow in the spine | no overflow (0 of 1154 x 1154 gcells over capacity) with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_3 (e6fc57c) |
 | Top rebuilt on the final views, global route | closed at SS and FF | on mapbank_route_5's views: no overflow; hold met at FF (+9.3 ps); setup met at SS but for 3 paths from llr_ready: the output stage's clock gate enable -50.2 ps, llr_valid -15.7 ps, in_ready -1.6 ps | top_grt_3 (e6fc57c) |
 | Flat timing, routed levels | setup and hold met at SS and FF in both modes | setup -117.7 ps at SS func; hold -68.5 ps at SS and -44.4 ps at FF func, -72.7 ps at SS shift; project targets 9 of 42 met (port budgets, boundary clocks at SS) | checks_2 (5d45897, on top_route_1 and mapbank_route_4) |
@@ -87,14 +87,14 @@ Open:
   feeds at about 150 points a rail (ir) through via pads that break
   M7.W.2 (drc), no ECO (slack, electrical), no scan_out buffers and the
   core reset's first stage at the south edge (clocks).
-* The top rebuilt with the committed flow on the views of run
-  mapbank_route_4 routed with no marker (run top_route_3, commit
-  f682a28). Its ECO stage repaired setup from -47.4 ps to +0.1 ps on its
-  own estimate and left hold at -21.0 ps at llr_ready, but was stopped in
-  its detailed route (run top_eco_3, commit 7a1ab8c); no GDS or sign-off
-  run of it exists. Since the
-  partition's abstract has changed with its grid (run mapbank_route_5),
-  the top is to be laid out again on the new views.
+* The top laid out again on the partition of run mapbank_route_5 routed
+  with no marker (runs top_grt_3 and top_route_4, commit e6fc57c; records
+  runs/top_grt_3.rst and runs/top_route_4.rst). Its ECO, finish, GDS and
+  full sign-off run are still to come. The ECO stage has not yet finished
+  a run: on the earlier top it stopped in its third route pass with a pin
+  that had no access point (run top_eco_4; commit d552113 keeps the
+  earlier stages' placement padding for the cells that it moves), and its
+  router takes every net again, about as long a pass as the route stage's.
 * Timing at the llr_ready port. The output stage's valid and ready
   registers were the latest registers of the tree, 58 to 73 ps after the
   mean at SS and 46 to 61 ps at FF (run probe_clk_1, which corrects the
