@@ -48,6 +48,6 @@ probe_clk_1,top,grt,n/a,n/a,n/a,n/a,n/a,n/a,20d5110,late clock arrival of each r
 probe_branch_1,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,e6fc57c,the output branch of flow/top/output_branch.tcl on top_route_3's clock tree stage: 3 stages put the control registers 7 ps before the mean at SS and 5 ps after it at FF
 probe_gates_1,top,cts,43.7,n/a,n/a,n/a,n/a,n/a,28ff1b9,output-stage clock gates flattened to one level of BUFx24 and moved down the branch on top_grt_3's clock tree stage (placement parasitics): gate enable -35.6 to +43.7 ps at SS; gated registers +6.3 / +7.6 ps from the mean at SS / FF; leaf slew 27 to 32 ps
 probe_gates_2,top,grt,46.3,n/a,n/a,0,n/a,n/a,28ff1b9,the ECO stage's part of the same change on top_grt_3's global route (new nets unestimated): gate enable +46.3 ps; one branch stage added brings the control registers from -35.9 to -14.4 ps at SS; their setup then -9.4 ps (in_ready) and -23.5 ps (llr_valid) with global route's hold buffers on llr_ready
-top_cts_test_1,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,28ff1b9,the clock tree stage of commit 28ff1b9 on top_place_8 (1 thread; a folder of its own): output branch of 5 stages and both gates flattened and moved to its second stage; control registers 795.7 / 507.7 ps and gated registers 805.4 / 514.2 ps against means 802.5 / 508.5 ps at SS / FF
+top_cts_test_1,top,cts,3.5,0.0,2.3,n/a,n/a,n/a,28ff1b9,the clock tree stage of commit 28ff1b9 on top_place_8 (1 thread; a folder of its own): output branch of 5 stages and both gates flattened and moved to its second stage; control registers 795.7 / 507.7 ps and gated registers 805.4 / 514.2 ps against means 802.5 / 508.5 ps at SS / FF; setup +3.5 ps and hold +2.3 ps with no failing endpoint (top_grt_3's clock tree stage: -27.2 and -2.8 ps)
 ci_d552113,ci,ci,n/a,n/a,n/a,n/a,n/a,n/a,d552113,dry run of .ci/run on a clean worktree with an empty HOME: rc 0 in 3215 s at nice 10 beside the top's detailed route
 top_route_4,top,route,-46.4,-2571.5,-9.2,0,0,8362.3,e6fc57c,detailed route of top_grt_3 in 8 passes (22486 4375 3602 188 10 2 2 0; 1 h 59 min at 14 threads; 20.6 GB); antenna 0; worst setup across the crossbar and in the smoother; no llr_ready path among the worst

@@ -123,6 +123,14 @@ nets unestimated):
   (llr_valid) with the hold buffers that global route's repair had put on
   llr_ready, which the ECO's setup repair may take out again.
 
+* clock tree stage run in full (run top_cts_test_1, 1 thread, on this
+  run's placement in a folder of its own): the gates move to the branch's
+  second stage; control registers 795.7 ps and gated registers 805.4 ps
+  against a mean of 802.5 ps at SS (507.7 and 514.2 ps against 508.5 ps
+  at FF); the stage ends with setup +3.5 ps at SS and hold +2.3 ps at FF
+  and no failing endpoint, where this run's clock tree stage read -27.2
+  and -2.8 ps.
+
 The detailed route of this run (run top_route_4) started from this run's
 global route, before commit 28ff1b9; the ECO stage applies the change.
 
