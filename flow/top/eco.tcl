@@ -104,8 +104,9 @@ for {set round 0} {$round < 3} {incr round} {
 # Only new and resized cells may move, so the rest of the routing stands.
 # They keep the one-site padding of the earlier stages. Run top_eco_4
 # legalized them without it and stopped in its third route pass on a scan
-# flop's SE pin that had no access point (DRT-1231); whether a new
-# neighbour took that access was not checked.
+# flop's SE pin that had no access point (DRT-1231); run top_eco_5 had the
+# padding and stopped the same way on another SE pin, so the padding is not
+# the cure.
 set_placement_padding -global -left 1 -right 1
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -154,6 +155,11 @@ route_with_overflow eco {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $reports/8_eco_congestion.rpt
 }
+# The repaired database before its route, so that a route that stops can be
+# read and run again without the repair: runs top_eco_4 and top_eco_5
+# stopped in their third route pass on a scan flop's SE pin with no access
+# point (DRT-1231).
+write_db $::env(TOP_BUILD)/8_eco_repaired.odb
 if {[dict size $touched]} {
     detailed_route -output_drc $reports/8_eco_drc.rpt -output_maze $reports/8_eco_maze.log \
         -verbose 1

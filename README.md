@@ -78,6 +78,11 @@ Closed:
   with 20 checks passed and every miss on a row of tb/pending.
 * Every scan chain of both routed levels shifts in simulation (runs
   checks_2 and scan_2).
+* The top laid out again on the partition of run mapbank_route_5 and
+  routed with no marker (runs/top_grt_3.rst, runs/top_route_4.rst). Its
+  clock tree stage, as of commit 28ff1b9, clocks the output stage within
+  10 ps of the register mean at both corners and ends with no failing
+  setup or hold endpoint (run top_cts_test_1).
 
 Open:
 
