@@ -51,3 +51,4 @@ probe_gates_2,top,grt,46.3,n/a,n/a,0,n/a,n/a,28ff1b9,the ECO stage's part of the
 top_cts_test_1,top,cts,3.5,0.0,2.3,n/a,n/a,n/a,28ff1b9,the clock tree stage of commit 28ff1b9 on top_place_8 (1 thread; a folder of its own): output branch of 5 stages and both gates flattened and moved to its second stage; control registers 795.7 / 507.7 ps and gated registers 805.4 / 514.2 ps against means 802.5 / 508.5 ps at SS / FF; setup +3.5 ps and hold +2.3 ps with no failing endpoint (top_grt_3's clock tree stage: -27.2 and -2.8 ps)
 ci_d552113,ci,ci,n/a,n/a,n/a,n/a,n/a,n/a,d552113,dry run of .ci/run on a clean worktree with an empty HOME: rc 0 in 3215 s at nice 10 beside the top's detailed route
 top_route_4,top,route,-46.4,-2571.5,-9.2,0,0,8362.3,e6fc57c,detailed route of top_grt_3 in 8 passes (22486 4375 3602 188 10 2 2 0; 1 h 59 min at 14 threads; 20.6 GB); antenna 0; worst setup across the crossbar and in the smoother; no llr_ready path among the worst
+top_eco_5,top,eco,0.0,n/a,5.1,0,852,n/a,d552113,flow/top/eco.tcl on top_route_4 at 14 threads: output gates flattened and moved to the branch's second stage; control registers 756.0 / 488.1 ps against means 756.5 / 480.2 ps at SS / FF; repair estimates setup 215 endpoints to +0.04 ps and hold 15 endpoints to +5.1 ps (17 buffers); 474 nets rerouted with no overflow; 4080 markers after the first route pass and 852 after the second; stopped in the third with DRT-1231 (SE pin of u_smoother.piece_mh_i[13] without access point); no result

@@ -66,10 +66,34 @@ Clock arrival (``7_route.clock.txt``)::
 (``flow/common/layout_png.py``, 1.5 um a pixel; partitions in green, the
 spine's cells in blue and orange).
 
-5. What follows
-===============
+5. ECO, run top_eco_5
+=====================
 
-The ECO stage (commit 018c3ed) on this database: the output stage's clock
-gates get one level of buffers and move down the output branch, the branch
-is retuned on routed parasitics, and setup, slew and hold are repaired;
-then finish, GDS and the top's full sign-off run.
+``flow/top/eco.tcl`` of commit d552113 (the output stage's gates and the
+ECO's placement padding) ran on this run's database at 14 threads. From its
+log::
+
+    eco: 1 clock gates swapped to SLVT
+    output stage at slow: mean 756.5 ps, control registers 756.0 ps, u_output_skid.u_out_gate.u_icg 754.7 ps, u_output_skid.u_skid_gate.u_icg 754.1 ps
+    output stage at fast: mean 480.2 ps, control registers 488.1 ps, u_output_skid.u_out_gate.u_icg 486.0 ps, u_output_skid.u_skid_gate.u_icg 485.7 ps
+    [INFO RSZ-0038] Inserted 29 buffers in 49 nets.
+    [INFO RSZ-0094] Found 215 endpoints with setup violations.
+        final | ... |    0.042 |    -9447.3 |        0.0 |      0 | u_smoother.piece_ll_i\[11\]$_DFFE_PP_/D
+    [INFO RSZ-0046] Found 15 endpoints with hold violations.
+        final | ... |   5.148 |   0.000 | g_station[7].u_bank_station.wbs_addr[2]$_DFF_P_/SI
+    eco: 474 nets to route again
+    overflow after eco: 0
+
+Both output gates went to the branch's second stage and the branch needed
+no stage more (``0 stages to add``). On the router's parasitics, with new
+nets unestimated, repair met setup and hold. The detailed route left 4,080
+markers after its first pass (28 min) and 852 after its second, then
+stopped in its third::
+
+    [ERROR DRT-1231] Pin u_smoother.piece_mh_i\[13\]$_DFFE_PP_/SE does not have access point
+
+Run top_eco_4 (the earlier top) had stopped at the same point of its third
+pass on another scan flop's SE pin, without the placement padding that
+commit d552113 added. The stage now writes its repaired database before the
+route (commit 72b355b), so that the route can be run again and the pin
+read. No ECO result, finish or GDS of this top exists yet.
