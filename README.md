@@ -96,10 +96,11 @@ Open:
   with no marker (runs top_grt_3 and top_route_4, commit e6fc57c; records
   runs/top_grt_3.rst and runs/top_route_4.rst). Its ECO, finish, GDS and
   full sign-off run are still to come. The ECO stage has not yet finished
-  a run: on the earlier top it stopped in its third route pass with a pin
-  that had no access point (run top_eco_4; commit d552113 keeps the
-  earlier stages' placement padding for the cells that it moves), and its
-  router takes every net again, about as long a pass as the route stage's.
+  a run: its repair met setup and hold on its own estimate, but its
+  detailed route stopped in the third pass on a scan flop's SE pin with no
+  access point (DRT-1231), on both tops (runs top_eco_4 and top_eco_5; the
+  placement padding of commit d552113 did not prevent it). Its router also
+  takes every net again, at about the route stage's time a pass.
 * Timing at the llr_ready port. The output stage's valid and ready
   registers were the latest registers of the tree, 58 to 73 ps after the
   mean at SS and 46 to 61 ps at FF (run probe_clk_1, which corrects the
