@@ -114,7 +114,10 @@ Open:
   level of buffers and moves it down the branch (enable +46.3 ps on the
   same global route, run probe_gates_2), and the ECO stage adds branch
   stages on routed parasitics; llr_valid and in_ready then read -23.5 and
-  -9.4 ps of setup before the ECO's repair. Not yet run on a routed top.
+  -9.4 ps of setup before the ECO's repair. On the routed top the ECO put
+  the control registers 0.5 ps before the mean at SS and 7.9 ps after it at
+  FF and its repair met setup and hold on its own estimate (run
+  top_eco_5), but its route stopped, so no extracted figure exists yet.
 * The partition's finish stage fails its own check that each SRAM clock
   lies within 50 ps of the registers' mean at SS: two of sixteen arrive
   52.9 and 53.3 ps after it (run mapbank_route_5, commit f682a28). Their paths are timed
