@@ -24,6 +24,6 @@ The log's 26 lines ``STAGE CHECK FAIL`` come from ``test-stage-checks-mapbank``,
 which feeds the partition's stage checks doctored inputs and passes when each
 of them fails.
 
-The commits after it change only runs/, README.md and
-flow/top/output_branch.tcl, which no CI target reads (the clock tree and
-ECO stages of the top run only in ``make signoff``).
+The commits after it change only runs/, README.md,
+flow/top/output_branch.tcl and flow/top/eco.tcl, which no CI target reads
+(the clock tree and ECO stages of the top run only in ``make signoff``).
