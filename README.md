@@ -79,10 +79,11 @@ Closed:
 * Every scan chain of both routed levels shifts in simulation (runs
   checks_2 and scan_2).
 * The top laid out again on the partition of run mapbank_route_5 and
-  routed with no marker (runs/top_grt_3.rst, runs/top_route_4.rst). Its
+  routed with no marker (runs top_grt_3 and top_route_4, commit e6fc57c;
+  runs/top_grt_3.rst, runs/top_route_4.rst). Its
   clock tree stage, as of commit 28ff1b9, clocks the output stage within
   10 ps of the register mean at both corners and ends with no failing
-  setup or hold endpoint (run top_cts_test_1).
+  setup or hold endpoint (run top_cts_test_1, commit 28ff1b9).
 
 Open:
 
@@ -98,26 +99,27 @@ Open:
   full sign-off run are still to come. The ECO stage has not yet finished
   a run: its repair met setup and hold on its own estimate, but its
   detailed route stopped in the third pass on a scan flop's SE pin with no
-  access point (DRT-1231), on both tops (runs top_eco_4 and top_eco_5; the
+  access point (DRT-1231), on both tops (runs top_eco_4, commit 7a1ab8c,
+  and top_eco_5, commit d552113; the
   placement padding of commit d552113 did not prevent it). Its router also
   takes every net again, at about the route stage's time a pass.
 * Timing at the llr_ready port. The output stage's valid and ready
   registers were the latest registers of the tree, 58 to 73 ps after the
-  mean at SS and 46 to 61 ps at FF (run probe_clk_1, which corrects the
-  reading of probe_llr_1), so hold repair loaded llr_ready and neither
+  mean at SS and 46 to 61 ps at FF (run probe_clk_1, commit 20d5110, which
+  corrects the reading of probe_llr_1), so hold repair loaded llr_ready and neither
   setup at SS nor hold at FF closed. Since commit e6fc57c the clock tree
   stage clocks them through a branch of tree buffers that puts them within
-  7 ps of the mean at both corners (run top_grt_3). After global route the
+  7 ps of the mean at both corners (run top_grt_3, commit e6fc57c). After global route the
   mean moved 18 ps later at SS while the branch did not, and the output
   stage's clock gate, clocked 114 ps ahead of its registers, missed its
   enable's setup by 50.2 ps. Commit 28ff1b9 gives each output gate one
   level of buffers and moves it down the branch (enable +46.3 ps on the
-  same global route, run probe_gates_2), and the ECO stage adds branch
+  same global route, run probe_gates_2, commit 28ff1b9), and the ECO stage adds branch
   stages on routed parasitics; llr_valid and in_ready then read -23.5 and
   -9.4 ps of setup before the ECO's repair. On the routed top the ECO put
   the control registers 0.5 ps before the mean at SS and 7.9 ps after it at
   FF and its repair met setup and hold on its own estimate (run
-  top_eco_5), but its route stopped, so no extracted figure exists yet.
+  top_eco_5, commit d552113), but its route stopped, so no extracted figure exists yet.
 * The partition's finish stage fails its own check that each SRAM clock
   lies within 50 ps of the registers' mean at SS: two of sixteen arrive
   52.9 and 53.3 ps after it (run mapbank_route_5, commit f682a28). Their paths are timed
