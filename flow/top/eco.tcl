@@ -160,6 +160,28 @@ route_with_overflow eco {
 # stopped in their third route pass on a scan flop's SE pin with no access
 # point (DRT-1231).
 write_db $::env(TOP_BUILD)/8_eco_repaired.odb
+
+# The detailed router is given every signal net from its guide, as in the
+# route stage, and no wire of the route stage. With the untouched nets'
+# wires kept, runs top_eco_4 and top_eco_5 stopped in their third pass on a
+# scan flop's SE pin with no access point (DRT-1231), while the route stage
+# on the same placement, from guides alone, ended with no marker. The
+# router took every net again in those runs as well (33 minutes for the
+# first pass, against 34 in the route stage), so this costs no extra time.
+# The guides of the untouched nets are the route stage's; the touched nets
+# have new ones from the incremental global route above.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed signal nets destroyed before detailed route"
 if {[dict size $touched]} {
     detailed_route -output_drc $reports/8_eco_drc.rpt -output_maze $reports/8_eco_maze.log \
         -verbose 1
