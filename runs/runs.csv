@@ -23,20 +23,20 @@ top_place_7,top,place,-16.1,-64.2,-46.2,n/a,n/a,7412.1,33ee855,chains from each 
 mapbank_route_4,sdm_mapbank,final,2.3,0.0,5.6,0,0,9080.4,e0d6e9d,ECO on mapbank_route_3: 5 port buffers; repair_design 43 buffers for 33 slew nets; 9 hold buffers; route 0 markers (63 min at 6 threads); 5 buffers swapped to SLVT at finish; electrical 0; 65519 cells; SLVT 18.6%
 signoff_mapbank_2,sdm_mapbank,signoff,2.3,0.0,5.6,0,0,9080.4,1441ad0,full signoff run on mapbank_route_4: SIGNOFF OPEN with 27 checks passed; ir open at 0.72% VDD 0.59% VSS; power 30.1 mW; 38 min at -j 7
 signoff_top_1,top,signoff,-117.7,-5474,-28.3,0,n/a,8547.9,e4da616,full signoff run on top_route_1 stopped in drc (26 of 872 windows); 17 checks pass; equiv rtl macros electrical slack clocks ir fail; IR 3.15% VDD 3.14% VSS
-top_route_1,top,route,-117.7,-5469.5,-33.0,0,0,8547.9,e817125,detailed route of top_grt_1 in 15 passes (4 h 19 min at 8 threads, 18.5 GB); late markers all in the crossbar cluster; no ECO; finish and GDS with the partition of mapbank_route_4
+top_route_1,top,route,-117.7,-5469.5,-33.0,0,0,8547.9,e817125,"detailed route of top_grt_1 in 15 passes (4 h 19 min at 8 threads, 18.5 GB); late markers all in the crossbar cluster; no ECO; finish and GDS with the partition of mapbank_route_4"
 checks_2,both,checks,-117.7,-5458.6,-68.5,n/a,n/a,n/a,5d45897,flat timing of the routed top (top_route_1) with 8 routed partitions (mapbank_route_4); hold FF -44.4; project 9 of 42 targets; scan-sim-mapbank 2 of 2 chains; scan-sim-top no result
 scan_2,both,scan,n/a,n/a,n/a,n/a,n/a,n/a,45e9815,scan-sim-top on the routed top of top_route_1 with the partition of mapbank_route_4: 17 of 17 chains shift (16 of 4795 or 4796 flops at clk and 244 at pclk); compile 484 s at 4 threads
 top_grt_2,top,grt,-70.5,-189.8,-36.9,0,n/a,8398.5,3f7ce2b,top rebuilt from the floorplan on mapbank_route_4 views: M2 0.60 M3 0.45 derating; scan_out port buffers; synchronizers on their second stages; the 4 failing setup endpoints are scan_in paths (func setup false since a496037); placed -2.0 ps; hold misses at llr_ready
 signoff_top_2,top,signoff,-117.7,-5474,-28.3,0,346,8547.9,45e9815,first full signoff run of the top (top_route_1) to its verdict: SIGNOFF FAIL; 20 checks pass (lvs routing gatesim power among them); drc fails M7.W.2 at 346 via6 pads of the former grid; open equiv rtl macros ir slack clocks electrical levels; 3 h 3 min at -j 9
 mapbank_ir_1,sdm_mapbank,ir,n/a,n/a,n/a,n/a,n/a,n/a,a759fd4,partition IR with the M5 straps varied on mapbank_route_4 (grid rebuilt over the routing; estimate only): 0.12 um at 5.4 um 0.718/0.589%; 0.216 at 5.4 0.641/0.505%; 0.12 at 2.7 0.279/0.255% against 0.5%
 mapbank_grt_1,sdm_mapbank,grt,3.7,0.0,10.0,0,n/a,9079.2,19982e5,partition with M5 straps at 2.7 um through global route: no overflow; setup +3.7 ps (5.7 with 5.4 um); hold FF +10.0; M3 usage 40.6% (39.4%); floorplan check and early signoff pass; not routed
-top_route_2,top,route,n/a,n/a,n/a,0,4297,n/a,a496037,detailed route of top_grt_2 at 8 threads on a shared machine: 22960 markers after pass 0 (32757 in top_route_1), 4921 after pass 1 (9851) and 4297 after pass 2 (8932); stopped in pass 3 by the stop
+top_route_2,top,route,n/a,n/a,n/a,0,4297,n/a,a496037,"detailed route of top_grt_2 at 8 threads on a shared machine: 22960 markers after pass 0 (32757 in top_route_1), 4921 after pass 1 (9851) and 4297 after pass 2 (8932); stopped in pass 3 by the stop"
 top_route_3,top,route,-47.4,-3408.1,-37.5,0,0,8398.5,f682a28,detailed route of top_grt_2 in 19 passes (3 h 25 min at 10 threads; 20.5 GB); 22960 4921 4297 350 69 markers after the first passes; antenna 0; views of mapbank_route_4
 eco_test_1,top,eco,n/a,n/a,n/a,n/a,n/a,n/a,f682a28,first run of flow/top/eco.tcl (1 thread) on top_route_1's routed database: setup repair -67.2 to -15.8 ps; hold 227 endpoints -33.0 to -13.3 ps with 251 buffers; then a segmentation fault in get_property on a path object
 eco_test_2,top,eco,n/a,n/a,n/a,0,n/a,n/a,f790060,flow/top/eco.tcl on top_route_1's routed database: 1517 nets to route again with no overflow; killed by the kernel for memory in the first detailed-route pass
 mapbank_route_5,sdm_mapbank,final,5.9,0.0,5.7,0,0,9082.7,f682a28,partition with M5 straps at 2.7 um (19982e5) routed from mapbank_grt_1: 0 markers after 7 passes (2 h 37 min at 4 threads); ECO -35.7 ps at cfg_alpha[2] then 5 buffers swapped to SLVT at finish; electrical 0; 65534 cells; SLVT 18.6%; SRAM clock window 53.3 ps against the flow's 50 ps (finish stage check fails)
 signoff_mapbank_3,sdm_mapbank,signoff,5.9,0.0,5.7,0,0,9082.7,7a1ab8c,full signoff run on mapbank_route_5 (M5 straps at 2.7 um): SIGNOFF PASS with 28 checks passed and 6 not applicable; ir 0.28% VDD 0.26% VSS; power 30.13 mW; 73 min at -j 4 beside the top's ECO
-top_eco_1,top,eco,n/a,n/a,n/a,n/a,n/a,n/a,f790060,flow/top/eco.tcl on top_route_3 (10 threads): extracted before repair, which drops the router's patches; 102756 markers at 10% of the first ECO route pass; stopped by hand; fixed in 7a1ab8c
+top_eco_1,top,eco,n/a,n/a,n/a,n/a,n/a,n/a,f790060,"flow/top/eco.tcl on top_route_3 (10 threads): extracted before repair, which drops the router's patches; 102756 markers at 10% of the first ECO route pass; stopped by hand; fixed in 7a1ab8c"
 top_eco_2,top,eco,n/a,n/a,n/a,0,n/a,n/a,7a1ab8c,flow/top/eco.tcl on top_route_3 reading 7_route.spef: 71 markers at 10% of the first route pass; killed by the kernel for memory at 30% beside the partition's ECO
 top_eco_3,top,eco,0.1,0.0,-21.0,0,5323,n/a,7a1ab8c,flow/top/eco.tcl on top_route_3: repair estimates (router SPEF and wire load models for new nets) setup -47.4 to +0.1 ps and hold TNS -1535.9 to -38.3 ps; 1646 nets rerouted with no overflow; 5323 markers after the first route pass (58 min); stopped in the second pass; no routed result
 probe_llr_1,top,grt,7.3,n/a,-24.7,n/a,n/a,n/a,f682a28,clock paths of the llr_ready hold endpoints on top_grt_2 (global-route parasitics): output-stage registers 114 ps after the port reference at FF and 38 ps before it at SS; see runs/top_route_3.rst section 4
@@ -52,3 +52,4 @@ top_cts_test_1,top,cts,3.5,0.0,2.3,n/a,n/a,n/a,28ff1b9,the clock tree stage of c
 ci_d552113,ci,ci,n/a,n/a,n/a,n/a,n/a,n/a,d552113,dry run of .ci/run on a clean worktree with an empty HOME: rc 0 in 3215 s at nice 10 beside the top's detailed route
 top_route_4,top,route,-46.4,-2571.5,-9.2,0,0,8362.3,e6fc57c,detailed route of top_grt_3 in 8 passes (22486 4375 3602 188 10 2 2 0; 1 h 59 min at 14 threads; 20.6 GB); antenna 0; worst setup across the crossbar and in the smoother; no llr_ready path among the worst
 top_eco_5,top,eco,0.0,n/a,5.1,0,852,n/a,d552113,flow/top/eco.tcl on top_route_4 at 14 threads: output gates flattened and moved to the branch's second stage; control registers 756.0 / 488.1 ps against means 756.5 / 480.2 ps at SS / FF; repair estimates setup 215 endpoints to +0.04 ps and hold 15 endpoints to +5.1 ps (17 buffers); 474 nets rerouted with no overflow; 4080 markers after the first route pass and 852 after the second; stopped in the third with DRT-1231 (SE pin of u_smoother.piece_mh_i[13] without access point); no result
+top_eco_6,top,final,-17.1,-204.5,3.3,0,0,8364.0,010b3c6,flow/top/eco.tcl on top_route_4 at 14 threads with every signal net routed again from its guide: repair as in top_eco_5; 0 markers after 8 passes (22740 4566 3824 250 46 1 1 0; 1 h 58 min; 24.5 GB); setup -17.1 ps at SS over 48 endpoints (all of the worst in the smoother); hold +4.5 ps at FF (+3.3 after fill); finish and GDS merged with mapbank_route_5; see runs/top_eco_6.rst
