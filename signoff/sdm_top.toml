@@ -78,6 +78,15 @@ scheme = "qualified"
 from = ["u_apb.resp_data", "u_apb.resp_err"]
 reason = "response held by the core while ack is high; the APB side takes it when the synchronized ack arrives"
 
+# The func SDC makes scan_in[0] to scan_in[15] setup-false, which makes them
+# asynchronous inputs in func. Run signoff_top_3 found them unlisted.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "test inputs: in func scan_en = 0, and sdm_mapbank leaves scan_in unread, so no register captures them; flow/sdc/sdm_top.sdc makes their setup false in func for that reason and times them in shift at its 10 ns period"
+
 # Tracker arms that no legal input reaches. Each text names a whole line, so
 # the line's covered arm leaves the count as well.
 [[coverage.exclude]]
