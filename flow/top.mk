@@ -149,7 +149,7 @@ $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/top/detail_route.tcl $(TOP
 $(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/output_branch.tcl $(TOP_ROUTE_COMMON)
 	$(call top_stage,flow/top/eco.tcl,8_eco)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_eco.odb flow/top/finish.tcl $(TOP_ROUTE_COMMON)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_eco.odb flow/top/finish.tcl flow/common/vt_swap.tcl $(TOP_ROUTE_COMMON)
 	$(call top_stage,flow/top/finish.tcl,9_finish)
 
 # The stock merge reads results/6_final.def, which the finish stage writes,

@@ -9,6 +9,19 @@ open_stage 8_eco
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Threshold swap
+# ----------------------------------------------------------------------------
+# The ECO's detailed route takes every net again, so its repair, made on the
+# route stage's wires, can leave setup short: run top_eco_6 missed by
+# 17.1 ps at SS over 48 endpoints, the worst in the smoother. The cells on
+# those paths take the SLVT flavour of their footprint on the ECO's
+# extracted parasitics, as in the partition's finish stage.
+
+read_routed 8_eco
+source [file dirname [file dirname [file normalize [info script]]]]/common/vt_swap.tcl
+swap_setup_paths 4
+
+# ----------------------------------------------------------------------------
 # Filler
 # ----------------------------------------------------------------------------
 
