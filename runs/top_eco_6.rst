@@ -114,3 +114,33 @@ the judged figure. The GDS merge ended without an error line in its log
 ``runs/top_eco_6.png`` is this run's ECO database
 (``flow/common/layout_png.py``, 1.5 um a pixel; partitions in green, the
 spine's cells in blue and orange).
+
+7. Finish with the threshold swap, run top_finish_1
+===================================================
+
+Commit ded81e5 gives the top's finish stage the partition's threshold swap
+(``flow/common/vt_swap.tcl``): on the ECO's extracted parasitics, the
+combinational cells of the worst 20 failing setup paths at SS take the SLVT
+flavour of their footprint, in up to four rounds, and a swap stays only if
+hold at FF and SS stays above the lower of 5 ps and its value before. A
+swap changes no wire. The stage ran at 1 thread on this run's ECO database
+(hard links, in a build folder of its own) from 22:49 to 23:11, GDS
+included. A first trial stopped with signal 6 in ``get_property`` on a path
+object after six swaps, since the procedure then read each path after the
+swaps before it; the committed procedure reads every round's cells first.
+
+From its log::
+
+    swap: 153 cells to SLVT
+    group        corner     worst_ps     total_ps  failing
+    clk          slow            0.2          0.0        0
+    pclk         slow          950.5          0.0        0
+    path delay   slow          304.6          0.0        0
+    clk hold     fast            3.3          0.0        0
+    pclk hold    fast           12.0          0.0        0
+
+Of the 153 cells, 81 were LVT and 72 RVT; no swap was undone for hold. The
+worst setup path is now ``u_smoother.diff_i[2]`` to
+``u_smoother.piece_ml_i[12]`` at +0.24 ps. The flow's IR estimate reads
+12.49% and 12.73%. This database and its GDS are the ones of the top's
+sign-off run signoff_top_3.

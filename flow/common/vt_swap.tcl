@@ -25,8 +25,8 @@ proc swap_setup_paths {rounds} {
         }
         # Path objects are only valid until the netlist changes or timing
         # is updated, so each round reads its cells from the paths first.
-        # Run top_finish_1 stopped with signal 6 in get_property on a path
-        # after six swaps.
+        # A first trial of the top's finish stage on run top_eco_6 stopped
+        # with signal 6 in get_property on a path after six swaps.
         set candidates {}
         foreach path $paths {
             foreach point [get_property $path points] {
