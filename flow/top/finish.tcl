@@ -15,11 +15,16 @@ set block [ord::get_db_block]
 # route stage's wires, can leave setup short: run top_eco_6 missed by
 # 17.1 ps at SS over 48 endpoints, the worst in the smoother. The cells on
 # those paths take the SLVT flavour of their footprint on the ECO's
-# extracted parasitics, as in the partition's finish stage.
+# extracted parasitics, as in the partition's finish stage (run
+# top_finish_1: +0.2 ps). Then drivers of slews near the limit take SLVT,
+# and cells on hold paths at FF near zero a slower flavour, for the misses
+# that sign-off's own extraction found after that run (signoff_top_3).
 
 read_routed 8_eco
 source [file dirname [file dirname [file normalize [info script]]]]/common/vt_swap.tcl
 swap_setup_paths 4
+swap_slew_drivers 300 3
+swap_hold_paths 8 3
 
 # ----------------------------------------------------------------------------
 # Filler
