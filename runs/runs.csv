@@ -54,3 +54,5 @@ top_route_4,top,route,-46.4,-2571.5,-9.2,0,0,8362.3,e6fc57c,detailed route of to
 top_eco_5,top,eco,0.0,n/a,5.1,0,852,n/a,d552113,flow/top/eco.tcl on top_route_4 at 14 threads: output gates flattened and moved to the branch's second stage; control registers 756.0 / 488.1 ps against means 756.5 / 480.2 ps at SS / FF; repair estimates setup 215 endpoints to +0.04 ps and hold 15 endpoints to +5.1 ps (17 buffers); 474 nets rerouted with no overflow; 4080 markers after the first route pass and 852 after the second; stopped in the third with DRT-1231 (SE pin of u_smoother.piece_mh_i[13] without access point); no result
 top_eco_6,top,final,-17.1,-204.5,3.3,0,0,8364.0,010b3c6,flow/top/eco.tcl on top_route_4 at 14 threads with every signal net routed again from its guide: repair as in top_eco_5; 0 markers after 8 passes (22740 4566 3824 250 46 1 1 0; 1 h 58 min; 24.5 GB); setup -17.1 ps at SS over 48 endpoints (all of the worst in the smoother); hold +4.5 ps at FF (+3.3 after fill); finish and GDS merged with mapbank_route_5; see runs/top_eco_6.rst
 top_finish_1,top,final,0.2,0.0,3.3,0,0,8364.0,ded81e5,finish stage with the threshold swap of flow/common/vt_swap.tcl on the ECO database of top_eco_6 (1 thread; a build folder of its own): 153 cells to SLVT (81 LVT and 72 RVT) and none undone for hold; setup +0.2 ps at SS and hold +3.3 ps at FF on the extracted parasitics; GDS merged with mapbank_route_5; see runs/top_eco_6.rst section 7
+top_finish_2,top,final,0.2,0.0,4.5,0,0,8364.0,7254f8a,finish stage of commit 7254f8a on the ECO database of top_eco_6 (1 thread; a build folder of its own): setup swap as in top_finish_1 (153 cells); 68 drivers of slews over 300 ps at SS to SLVT; 11 cells on hold paths at FF under 8 ps to a slower flavour (1 undone for setup); setup +0.2 ps at SS and hold +4.5 ps at FF; GDS; see runs/top_eco_6.rst section 8
+checks_3,both,checks,0.2,0.0,-65.9,n/a,n/a,n/a,f9e0499,"flat timing of the top of top_finish_1 with 8 routed partitions of mapbank_route_5: setup met in both modes at SS and FF; hold -65.9 ps at SS (325 endpoints) and -34.5 ps at FF (121) in func, worst from the partitions lkr_entry registers to the lane stations; boundary clocks 40 to 100 ps apart at SS; project 8 of 42 targets; scan-sim-mapbank 2 of 2 and scan-sim-top 17 of 17 chains; see runs/checks_3.rst"

@@ -144,3 +144,35 @@ worst setup path is now ``u_smoother.diff_i[2]`` to
 ``u_smoother.piece_ml_i[12]`` at +0.24 ps. The flow's IR estimate reads
 12.49% and 12.73%. This database and its GDS are the ones of the top's
 sign-off run signoff_top_3.
+
+8. Finish with the slew and hold swaps, run top_finish_2
+========================================================
+
+Commit 7254f8a adds two steps after the setup swap. Drivers of pins whose
+slew at SS is over 300 ps take SLVT (a limit set 20 ps under the Liberty's
+320 ps for the difference between the flow's extraction and sign-off's),
+kept only if hold stays above the lower of 5 ps and its value before. Then
+cells on hold paths at FF with less than 8 ps take the next slower
+flavour, kept only if setup at SS stays above the lower of 0 and its
+value before. Both answer the misses that sign-off found on run
+top_finish_1 (signoff_top_3). The stage ran at 1 thread on the same ECO
+database, in a build folder of its own, from 23:40 to 00:04, GDS included.
+
+From its log::
+
+    swap: 153 cells to SLVT
+    slew swap: 68 drivers to SLVT
+    hold swap: input22858 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R
+    hold swap: place17867 BUFx6f_ASAP7_75t_SL kept, setup would fall below 0.0 ps
+    hold swap: 11 cells to a slower flavour
+    group        corner     worst_ps     total_ps  failing
+    clk          slow            0.2          0.0        0
+    pclk         slow          950.5          0.0        0
+    path delay   slow          304.6          0.0        0
+    clk hold     fast            4.5          0.0        0
+    pclk hold    fast           12.0          0.0        0
+
+The slew step swapped 34 INVx3, 16 INVx2, 5 BUFx16f, 4 BUFx4, 4 BUFx2 and 5
+other drivers. ``input22858`` is the input buffer of ``pilot_data[13]``,
+the path of sign-off's hold miss. Sign-off's slack and electrical checks on
+this database are run signoff_top_4 (runs/signoff_top_3.rst, section 5).
