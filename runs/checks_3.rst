@@ -51,7 +51,12 @@ folder (the RTLIL, clock_period.txt and mem.json) but not its netlist.
           -44.1  clk   u_part4/u_bank.lkr_entry[0]$_DFF_P_/QN -> g_station[4].u_bank_station.return_entry[0]$_DFF_P_/D
 
 Setup is met everywhere and agrees with the top's own figure (+0.2 ps at
-SS, run top_finish_1). Hold is not: the worst paths run from a
+SS, run top_finish_1). The third hold path, from the input port
+``pilot_data[13]``, lies wholly at the top; sign-off reads it as met at SS
+and -0.9 ps at FF (run signoff_top_3). Its input delay counts from the
+mean clock arrival at the port registers (``at_mean_arrival`` in the top's
+SDC), which this session computes with the partitions' netlists in place;
+the difference is not yet explained. Hold is not: the worst paths run from a
 partition's ``lkr_entry`` registers through one inverter to the lane
 station's ``return_entry`` registers at the top. In the worst of them, at
 SS, the partition's register is clocked at 577.9 ps and the station's at
@@ -89,9 +94,29 @@ included; the partition's own run puts its registers' mean at 305.9 ps at
 SS and 195.8 ps at FF (signoff_mapbank_3). The views' clock-to-output arcs
 (455 to 470 ps at SS for ``lkr_entry[0]``) are longer than the flat path
 from the same clock pin, so the top's hold repair does not see the miss.
-Which part of the difference lies in the partition's tree and which in
-the top's has not been measured; a flat session that reports the clock
-path to one ``lkr_entry`` register expanded would split it.
+Probe flat_clk_2 (the flat session of func SS on the same inputs, cut
+after the parasitics and followed by ``report_checks -format
+full_clock_expanded`` on the worst path; script and log in the probe
+folder of the build, not in the repository) splits it::
+
+    297.05 ^ clkbuf_leaf_16_clk/Y (BUFx12_ASAP7_75t_L)              top tree, early
+    319.73 ^ u_part3/clk_port_buffer1726/Y (BUFx16f_ASAP7_75t_L)    partition's clock port
+    577.94 ^ u_part3/u_bank.lkr_entry[0]$_DFF_P_/CLK                 launch, early
+    761.92 ^ g_station[3].u_bank_station.return_entry[0]$_DFF_P_/CLK capture, late
+                              -13.62  clock reconvergence pessimism
+                              -65.92  slack (VIOLATED)
+
+The partition's tree takes 281 ps from its clock pin to the register,
+within the view's 270 to 354 ps. The gap lies at the top: its own clock
+report after the ECO puts the partitions' sinks (pin arrival plus the
+view's 353.8 ps) at a mean of 718.9 ps against 757.1 ps for its registers
+(run top_eco_6), 38 ps early by its own measure, and the partition's
+registers sit about 48 ps before its latest sink (305.9 against 353.8 ps).
+Together that is the 40 to 100 ps of the boundary rows. The views'
+single clock-to-output arc (455 to 470 ps at SS), which the top times both
+setup and hold with, is 40 to 60 ps longer than the early flat path from
+the same pin, which is why hold at the top's own stages and at sign-off
+reads as met.
 
 4. Scan and clock slew
 ======================

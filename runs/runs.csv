@@ -56,3 +56,6 @@ top_eco_6,top,final,-17.1,-204.5,3.3,0,0,8364.0,010b3c6,flow/top/eco.tcl on top_
 top_finish_1,top,final,0.2,0.0,3.3,0,0,8364.0,ded81e5,finish stage with the threshold swap of flow/common/vt_swap.tcl on the ECO database of top_eco_6 (1 thread; a build folder of its own): 153 cells to SLVT (81 LVT and 72 RVT) and none undone for hold; setup +0.2 ps at SS and hold +3.3 ps at FF on the extracted parasitics; GDS merged with mapbank_route_5; see runs/top_eco_6.rst section 7
 top_finish_2,top,final,0.2,0.0,4.5,0,0,8364.0,7254f8a,finish stage of commit 7254f8a on the ECO database of top_eco_6 (1 thread; a build folder of its own): setup swap as in top_finish_1 (153 cells); 68 drivers of slews over 300 ps at SS to SLVT; 11 cells on hold paths at FF under 8 ps to a slower flavour (1 undone for setup); setup +0.2 ps at SS and hold +4.5 ps at FF; GDS; see runs/top_eco_6.rst section 8
 checks_3,both,checks,0.2,0.0,-65.9,n/a,n/a,n/a,f9e0499,"flat timing of the top of top_finish_1 with 8 routed partitions of mapbank_route_5: setup met in both modes at SS and FF; hold -65.9 ps at SS (325 endpoints) and -34.5 ps at FF (121) in func, worst from the partitions lkr_entry registers to the lane stations; boundary clocks 40 to 100 ps apart at SS; project 8 of 42 targets; scan-sim-mapbank 2 of 2 and scan-sim-top 17 of 17 chains; see runs/checks_3.rst"
+signoff_top_4,top,signoff,0.2,0.0,3.0,n/a,n/a,8364.0,7254f8a,"signoff --only slack,electrical on top_finish_2 (3 threads): slack 30 of 30 items (setup +0.235 ps, hold +2.99 ps); electrical 7 of 13: 6 pins over 320 ps at SS (worst 336.8 ps at _44306_/A), 3 at TT and FF, in both modes; rows in tb/pending read OPEN; see runs/signoff_top_3.rst section 5"
+probe_flat_clk_2,both,checks,n/a,n/a,-65.9,n/a,n/a,n/a,f9e0499,flat session of func SS on the inputs of checks_3 with the worst hold path reported clock-expanded: the partition tree takes 281 ps from its pin to the lkr_entry register (view 270 to 354 ps); the top clocks the partition pins at about 297 ps early and its stations at 761.9 ps late; the gap lies in the top tree balance; see runs/checks_3.rst section 3
+signoff_top_3,top,signoff,0.2,0.0,-0.9,n/a,0,8364.0,f9e0499,"full signoff run on top_finish_1 at -j 11 (2 h 13 min): SIGNOFF FAIL with 27 checks passed (drc on 872 windows, lvs, ir 1.02% and 0.98%, equiv, rtl, macros, clocks, crossings, gatesim, routing, levels); slack: hold -0.9 ps at FF at pilot_data[13]; electrical: 5 pins over 320 ps at SS (worst 341.8 ps); power 263.4 mW; see runs/signoff_top_3.rst"

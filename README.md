@@ -36,7 +36,7 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Throughput | at least 1.9 cells per cycle | 2.0 cells per cycle (`FIGURE cells_per_cycle`) | bench `workload` (848389d) |
 | Lookup round trip | 8 cycles to the farthest bank | 8 cycles, every lane to every bank | `make bench-x` (c8776bd) |
 | Partition utilization | 53% | 53.0% placed, 54.4% routed | mapbank_place_6 (34ffc39), mapbank_route_5 (f682a28) |
-| SLVT share | at most 32% | 18.6% partition routed, 7.8% top routed (before its ECO) | mapbank_route_5 (f682a28), top_route_4 (e6fc57c) |
+| SLVT share | at most 32% | 18.6% partition, 8.2% top (after the setup swap of its finish stage), 17.6% over the die | checks_3 (f9e0499, on mapbank_route_5 and top_finish_1) |
 | Partition size | 24,000 cells planned, 48,000 ceiling | 59,179 synthesized | llr_units (94af7a0) |
 | Top size | 16,000 cells planned, 32,000 ceiling | 41,125 synthesized | top_place_5 (d14382f) |
 | Square die, channels 12 um | square, 12 um | 658.26 um square, channels 11.93 to 11.98 um | top_place_5 (d14382f) |
@@ -45,14 +45,15 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Mutants | 26 of 30 and 14 of 20 | top 30 and 19, partition 30 and 18 | sign-off `mutants` (848389d) |
 | Partition detailed route | no violation | with M5 straps at 2.7 um: 0 markers; setup +5.9 ps, hold +5.7 ps at FF and +26.1 ps at SS after the ECO and finish; no electrical violation; two SRAM clocks 53 ps from the registers' mean against the flow's own 50 ps window | mapbank_route_5 (f682a28) |
 | Partition sign-off, full run | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass (LVS, DRC on the deck's sample, gatesim, equiv, rtl, routing, slack, electrical, ir among them), 6 not applicable | signoff_mapbank_3 (7a1ab8c, on mapbank_route_5) |
-| Scan shift | every chain shifts | partition 2 of 2 chains of 4,214 flops; top 17 of 17 chains (16 of 4,795 or 4,796 flops through the partitions, 244 at pclk), on the routed netlists | checks_2 (5d45897, on mapbank_route_4), scan_2 (45e9815, on top_route_1) |
+| Scan shift | every chain shifts | partition 2 of 2 chains of 4,214 flops; top 17 of 17 chains (16 of 4,795 or 4,796 flops entering the partitions from the scan_in ports, 244 at pclk), on the final netlists | checks_3 (f9e0499, on mapbank_route_5 and top_finish_1) |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.28% VDD and 0.26% VSS at TT, 30.1 mW, M5 straps at 2.7 um, fed by the top's M7 straps (commit 33ee855) | signoff_mapbank_3 (7a1ab8c, on mapbank_route_5) |
-| Top detailed route and GDS | clean | top on mapbank_route_5's views: 0 markers after 8 passes, antenna 0; before the ECO, setup -46.4 ps at SS (220 endpoints) and hold -9.2 ps at FF (4); no ECO, GDS or sign-off run of it yet | top_route_4 (e6fc57c) |
+| Top detailed route and GDS | clean | top on mapbank_route_5's views: route 0 markers after 8 passes (setup -46.4 ps, hold -9.2 ps); ECO with every net routed again from its guide, 0 markers after 8 passes (setup -17.1 ps over 48 endpoints, hold +4.5 ps); finish with threshold swaps: setup +0.2 ps at SS, hold +3.3 ps at FF; GDS | top_route_4 (e6fc57c), top_eco_6 (010b3c6), top_finish_1 (ded81e5) |
+| Top finish stage as committed | clean | setup, slew and hold swaps: setup +0.2 ps at SS, hold +4.5 ps at FF; sign-off slack 30 of 30 items (setup +0.2 ps, hold +3.0 ps); sign-off electrical still 6 slew items over (6 pins at SS, worst 336.8 ps against 320) | top_finish_2 (7254f8a), signoff_top_4 (7254f8a, slack and electrical only) |
 | Top global route congestion (review R8) | no overflow in the spine | no overflow (0 of 1154 x 1154 gcells over capacity) with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_3 (e6fc57c) |
 | Top rebuilt on the final views, global route | closed at SS and FF | on mapbank_route_5's views: no overflow; hold met at FF (+9.3 ps); setup met at SS but for 3 paths from llr_ready: the output stage's clock gate enable -50.2 ps, llr_valid -15.7 ps, in_ready -1.6 ps | top_grt_3 (e6fc57c) |
-| Flat timing, routed levels | setup and hold met at SS and FF in both modes | setup -117.7 ps at SS func; hold -68.5 ps at SS and -44.4 ps at FF func, -72.7 ps at SS shift; project targets 9 of 42 met (port budgets, boundary clocks at SS) | checks_2 (5d45897, on top_route_1 and mapbank_route_4) |
-| Top sign-off, full run | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass (LVS, routing, gatesim, power, crossings, mutants among them); drc fails M7.W.2 at 346 via pads of the former grid; equiv, rtl, macros, electrical, slack, clocks and ir open; every miss now in tb/pending | signoff_top_2 (45e9815, on top_route_1) |
-| Static IR drop, top | 2.5% | 3.15% VDD and 3.14% VSS, worst in the partitions, fed at about 150 points a rail by the grid of top_route_1 | signoff_top_1 (e4da616) |
+| Flat timing, routed levels | setup and hold met at SS and FF in both modes | setup met (+0.2 ps at SS func); hold -65.9 ps at SS and -34.5 ps at FF in both modes, from the partitions' port registers, which are clocked 40 to 100 ps before the top's stations; project targets 8 of 42 met (port budgets, boundary clocks) | checks_3 (f9e0499, on top_finish_1 and mapbank_route_5) |
+| Top sign-off, full run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (drc on the deck's sample, LVS, ir, equiv, rtl, macros, clocks, crossings, gatesim, routing, levels among them); slack misses hold at FF by 0.9 ps at one input (pilot_data[13]); electrical has 5 pins over 320 ps at SS (worst 341.8 ps); the committed finish stage closes the slack miss (signoff_top_4) and the slew items are on rows of tb/pending | signoff_top_3 (f9e0499, on top_finish_1) |
+| Static IR drop, top | 2.5% | 1.02% VDD and 0.98% VSS, with the grid of commit 33ee855 (sources at 1,014 and 975 bump points) | signoff_top_3 (f9e0499, on top_finish_1) |
 
 ## State
 
@@ -73,53 +74,58 @@ Closed:
 * The partition, with M5 straps at 2.7 um, routed to GDS with no marker,
   its ECO and views (runs/mapbank_route_5.rst), and its full sign-off run
   at SIGNOFF PASS (runs/signoff_mapbank_3.rst).
-* The top routed to GDS with no marker (runs/top_route_1.rst), and its
-  full sign-off run to its verdict (runs/signoff_top_2.rst): SIGNOFF FAIL,
-  with 20 checks passed and every miss on a row of tb/pending.
-* Every scan chain of both routed levels shifts in simulation (runs
-  checks_2 and scan_2).
-* The top laid out again on the partition of run mapbank_route_5 and
-  routed with no marker (runs top_grt_3 and top_route_4, commit e6fc57c;
-  runs/top_grt_3.rst, runs/top_route_4.rst). Its
-  clock tree stage, as of commit 28ff1b9, clocks the output stage within
-  10 ps of the register mean at both corners and ends with no failing
-  setup or hold endpoint (run top_cts_test_1, commit 28ff1b9).
+* Every scan chain of both final levels shifts in simulation (run
+  checks_3).
+* The top on the partition of run mapbank_route_5, routed with no marker
+  (runs top_grt_3 and top_route_4), through its ECO with every net routed
+  again from its guide, no marker (run top_eco_6), finish and GDS (runs
+  top_finish_1 and top_finish_2; runs/top_eco_6.rst). Its clock tree
+  stage clocks the output stage within 10 ps of the register mean, so the
+  llr_ready paths close. The finish stage's threshold swaps, which change
+  no wire, bring setup at SS from -17.1 to +0.2 ps and keep hold at FF at
+  +4.5 ps.
+* The top's full sign-off run on run top_finish_1 (runs/signoff_top_3.rst):
+  27 checks pass, drc, LVS, IR (1.02% and 0.98%), equiv, rtl, macros,
+  clocks, crossings, routing and gatesim among them; slack and electrical
+  miss.
+  On the committed finish stage (run top_finish_2) slack passes and 6
+  slew items stay (run signoff_top_4), each on a row of tb/pending.
 
 Open:
 
-* The routed top with a GDS is the one of run top_route_1, from the flow
-  before commit 33ee855. Its sign-off misses come from that: the former
-  scan stitch (equiv, rtl), an older partition LEF (macros), partition
-  feeds at about 150 points a rail (ir) through via pads that break
-  M7.W.2 (drc), no ECO (slack, electrical), no scan_out buffers and the
-  core reset's first stage at the south edge (clocks).
-* The top laid out again on the partition of run mapbank_route_5 routed
-  with no marker (runs top_grt_3 and top_route_4, commit e6fc57c; records
-  runs/top_grt_3.rst and runs/top_route_4.rst). Its ECO, finish, GDS and
-  full sign-off run are still to come. The ECO stage has not yet finished
-  a run: its repair met setup and hold on its own estimate, but its
-  detailed route stopped in the third pass on a scan flop's SE pin with no
-  access point (DRT-1231), on both tops (runs top_eco_4, commit 7a1ab8c,
-  and top_eco_5, commit d552113; the
-  placement padding of commit d552113 did not prevent it). Its router also
-  takes every net again, at about the route stage's time a pass.
-* Timing at the llr_ready port. The output stage's valid and ready
-  registers were the latest registers of the tree, 58 to 73 ps after the
-  mean at SS and 46 to 61 ps at FF (run probe_clk_1, commit 20d5110, which
-  corrects the reading of probe_llr_1), so hold repair loaded llr_ready and neither
-  setup at SS nor hold at FF closed. Since commit e6fc57c the clock tree
-  stage clocks them through a branch of tree buffers that puts them within
-  7 ps of the mean at both corners (run top_grt_3, commit e6fc57c). After global route the
-  mean moved 18 ps later at SS while the branch did not, and the output
-  stage's clock gate, clocked 114 ps ahead of its registers, missed its
-  enable's setup by 50.2 ps. Commit 28ff1b9 gives each output gate one
-  level of buffers and moves it down the branch (enable +46.3 ps on the
-  same global route, run probe_gates_2, commit 28ff1b9), and the ECO stage adds branch
-  stages on routed parasitics; llr_valid and in_ready then read -23.5 and
-  -9.4 ps of setup before the ECO's repair. On the routed top the ECO put
-  the control registers 0.5 ps before the mean at SS and 7.9 ps after it at
-  FF and its repair met setup and hold on its own estimate (run
-  top_eco_5, commit d552113), but its route stopped, so no extracted figure exists yet.
+* Flat timing of both levels misses hold: -65.9 ps at SS over 325
+  endpoints and -34.5 ps at FF over 121 in func, from the partitions'
+  port registers (`lkr_entry`) to the lane stations (run checks_3, commit
+  f9e0499). The project check finds the partitions' port registers
+  clocked 40 to 100 ps before the top's stations at SS. The top's clock
+  tree balances each partition's clock pin against the view's
+  `max_clock_tree_path` (353.8 ps at SS), the partition's latest sink,
+  while its registers' mean is 305.9 ps (signoff_mapbank_3); and the
+  views' clock-to-output arcs are longer than the flat paths, so neither
+  the top's flow nor the sign-off command, which both time the partition
+  by its views, sees the miss. A flat probe (flat_clk_2, in
+  runs/checks_3.rst) puts the gap at the top: the partition's tree takes
+  281 ps from its pin, within its view, while the top's tree clocks the
+  partitions' pins 38 ps early even by its own report and balances them
+  to the latest sink rather than the registers' mean. One top input path misses too, `pilot_data[13]` at
+  -49.4 ps at SS, where the sign-off command reads hold met at SS and
+  -0.9 ps at FF (run signoff_top_3); its input delay counts from the mean
+  clock arrival at the port registers, which the flat session computes
+  with the partitions' netlists in place. That difference is not yet
+  explained.
+* Six slew items of the sign-off electrical check: wires along the spine
+  end at 328.5 to 336.8 ps against 320 ps (run signoff_top_4, commit
+  7254f8a). The ECO's repair buffered the wires of the route stage; its
+  route then lays every net again (below), and the finish stage's SLVT
+  drivers gain only 7 ps on these resistive wires.
+* The ECO stage routes every signal net again from its guide (commit
+  010b3c6, run top_eco_6, 1 h 58 min at 14 threads), since keeping the
+  untouched nets' wires stopped its route with DRT-1231 on a scan flop's
+  SE pin (runs top_eco_4 and top_eco_5). Its repair is therefore made on
+  wires that the route replaces: setup went from +0.04 ps on the repair's
+  estimate to -17.1 ps extracted, which the finish stage's swaps mend.
+* The top has no full sign-off run on its committed finish stage (run
+  top_finish_2) yet; its slack and electrical checks ran (signoff_top_4).
 * The partition's finish stage fails its own check that each SRAM clock
   lies within 50 ps of the registers' mean at SS: two of sixteen arrive
   52.9 and 53.3 ps after it (run mapbank_route_5, commit f682a28). Their paths are timed
