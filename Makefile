@@ -51,6 +51,7 @@ ci-checks:
 	$(MAKE) model-test
 	$(MAKE) cases-check
 	$(MAKE) bench-x
+	$(MAKE) test-merge-spef
 
 ci-flow-mapbank:
 	$(MAKE) mapbank-place

@@ -50,7 +50,7 @@ CHECKS_ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 checks_libs           = $(shell $(CHECKS_ORFS) print-$(1) | sed -n -e 's/^$(1): //p')
 
 .PHONY: check-flat-timing check-project check-clock-slew checks-flat-sessions
-.PHONY: test-checks-flat-timing test-checks-project test-checks-clock-slew clean-checks
+.PHONY: test-merge-spef test-checks-flat-timing test-checks-project test-checks-clock-slew clean-checks
 
 check-flat-timing: $(CHECKS_SUMMARIES)  ## flat timing of both levels at SS and FF, modes func and shift
 	$(PYTHON) flow/checks/flat_report.py --run $(CHECKS_FLAT) \
@@ -127,7 +127,7 @@ endif
 # copy of the script, which an edit of the original can't break.
 
 define checks_session
-$(CHECKS_FLAT)/$(1)_$(2)/summary.txt: $(CHECKS_TOP_VIEWS)/$(2).spef $(CHECKS_PART_VIEWS)/$(2).spef \
+$(CHECKS_FLAT)/$(1)_$(2)/summary.txt: $(CHECKS_FLAT)/$(2).spef \
         $(CHECKS_TOP_VIEWS)/slow.spef $(CHECKS_PART_VIEWS)/slow.spef \
         $(abspath $(CHECKS_TOP_SDC)) flow/checks/flat_timing.tcl
 	@mkdir -p $$(@D)
@@ -141,18 +141,31 @@ $(CHECKS_FLAT)/$(1)_$(2)/summary.txt: $(CHECKS_TOP_VIEWS)/$(2).spef $(CHECKS_PAR
 	CHECK_CORNER=$(2) CHECK_MODE=$(1) CHECK_CLOCKS=$$$$clocks CHECK_OUT=$$(@D) \
 	CHECK_LIBS="$$(call checks_libs,$(if $(filter slow,$(2)),SLOW,FAST)_LIB_FILES)" \
 	CHECK_SDC=$(abspath $(CHECKS_TOP_SDC)) \
-	CHECK_TOP_NETLIST=$(CHECKS_TOP_VIEWS)/netlist.v CHECK_TOP_SPEF=$(CHECKS_TOP_VIEWS)/$(2).spef \
-	CHECK_PART_NETLIST=$(CHECKS_PART_VIEWS)/netlist.v CHECK_PART_SPEF=$(CHECKS_PART_VIEWS)/$(2).spef \
+	CHECK_TOP_NETLIST=$(CHECKS_TOP_VIEWS)/netlist.v CHECK_PART_NETLIST=$(CHECKS_PART_VIEWS)/netlist.v \
+	CHECK_FLAT_SPEF=$(CHECKS_FLAT)/$(2).spef \
 	    sta -threads $(CHECKS_THREADS) -no_init -no_splash -exit $$(@D)/flat_timing.tcl \
 	    > $$(@D)/session.log 2>&1 \
 	    || { grep -v 'Warning 1212' $$(@D)/session.log | tail -20; rm -f $$@; exit 1; }
 endef
+
+# Each corner's SPEF of both levels joined into one
+define checks_merge
+$(CHECKS_FLAT)/$(1).spef: $(CHECKS_TOP_VIEWS)/$(1).spef $(CHECKS_PART_VIEWS)/$(1).spef flow/checks/merge_spef.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/checks/merge_spef.py --top $(CHECKS_TOP_VIEWS)/$(1).spef \
+	    --partition $(CHECKS_PART_VIEWS)/$(1).spef --out $$@ --jobs $(CHECKS_THREADS)
+endef
+
+$(foreach corner,slow fast,$(eval $(call checks_merge,$(corner))))
 
 $(foreach session,$(CHECKS_SESSIONS),$(eval $(call checks_session,$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))))))
 
 # ----------------------------------------------------------------------------
 # Tests on bad inputs
 # ----------------------------------------------------------------------------
+
+test-merge-spef:  ## the SPEF join fails on doctored inputs
+	$(PYTHON) tests/flow/test_merge_spef.py
 
 test-checks-flat-timing: $(CHECKS_SUMMARIES)  ## the flat timing check fails on doctored inputs
 	$(PYTHON) tests/flow/test_checks_flat_timing.py --run $(CHECKS_FLAT) \

@@ -64,12 +64,14 @@ if {[llength $partitions] != 8} {
 # arrival, which the SDC measures once the tree flag is set, so with a built
 # tree the parasitics are read before it. They are read again after it,
 # because a load set later is timed wrongly until then.
+#
+# The SPEF is the top's joined with a copy of the partition's for each
+# instance (merge_spef.py). OpenSTA keeps one network for each flat net, so
+# the partition's SPEF read under each instance path would lose the inner
+# half of every net that crosses a partition pin.
 
 proc read_parasitics {} {
-    read_spef $::env(CHECK_TOP_SPEF)
-    foreach partition $::partitions {
-        read_spef -path $partition $::env(CHECK_PART_SPEF)
-    }
+    read_spef $::env(CHECK_FLAT_SPEF)
 }
 
 set ::SIGNOFF_MODE $mode

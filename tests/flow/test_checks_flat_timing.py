@@ -83,8 +83,7 @@ def session(args, scratch, name, part_netlist, sdc):
     env = dict(os.environ, CHECK_CORNER="slow", CHECK_MODE="func", CHECK_CLOCKS="ideal", CHECK_OUT=str(out),
                CHECK_LIBS=args.libs, CHECK_SDC=str(sdc),
                CHECK_TOP_NETLIST=str(Path(args.top_views) / "netlist.v"),
-               CHECK_TOP_SPEF=str(Path(args.top_views) / "slow.spef"),
-               CHECK_PART_NETLIST=str(part_netlist), CHECK_PART_SPEF=str(Path(args.part_views) / "slow.spef"))
+               CHECK_PART_NETLIST=str(part_netlist), CHECK_FLAT_SPEF=str(Path(args.run) / "slow.spef"))
     result = subprocess.run(["sta", "-threads", "1", "-no_init", "-no_splash", "-exit", str(SESSION)],
                             env=env, capture_output=True, text=True, timeout=900)
     output = "\n".join(line for line in (result.stdout + result.stderr).splitlines() if "1212" not in line)
@@ -109,7 +108,7 @@ def main():
 
     def copy_run(name):
         target = scratch / name
-        shutil.copytree(args.run, target, ignore=shutil.ignore_patterns("*.rpt", "session.log",
+        shutil.copytree(args.run, target, ignore=shutil.ignore_patterns("*.rpt", "*.spef", "session.log",
                                                                          "clock_slew.txt"))
         positive(target)
         return target
