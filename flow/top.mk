@@ -15,7 +15,8 @@ MAPBANK_VIEWS      ?= $(abspath $(BUILD)/mapbank/views)
 TOP_MACRO_LEF      ?= $(MAPBANK_VIEWS)/sdm_mapbank.lef
 TOP_MACRO_LIB_SLOW ?= $(MAPBANK_VIEWS)/sdm_mapbank_slow.lib
 TOP_MACRO_LIB_FAST ?= $(MAPBANK_VIEWS)/sdm_mapbank_fast.lib
-TOP_MACRO_VIEWS     = $(TOP_MACRO_LEF) $(TOP_MACRO_LIB_SLOW) $(TOP_MACRO_LIB_FAST)
+TOP_MACRO_VIEWS     = $(TOP_MACRO_LEF) $(TOP_MACRO_LIB_SLOW) $(TOP_MACRO_LIB_FAST) \
+                      $(TOP_MACRO_LIB_SLOW:.lib=.insertion) $(TOP_MACRO_LIB_FAST:.lib=.insertion)
 
 # Routed partition layout, merged into the top's GDS once it exists. Until
 # then the partition stays an empty cell of its abstract's outline.

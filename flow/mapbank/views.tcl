@@ -40,8 +40,13 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name sdm_mapbank_$corner -cell_name sdm_mapbank \
     [file join $views sdm_mapbank_$corner.lib]
 
-# The top balances its tree to this insertion delay at the clk pin.
-puts [format "%-24s %.1f ps" "insertion_$corner" [mean_clock_arrival clk]]
+# The top balances its tree to this insertion delay at the clk pin, the
+# registers' mean. The view's max_clock_tree_path is the latest register.
+set insertion [mean_clock_arrival clk]
+puts [format "%-24s %.1f ps" "insertion_$corner" $insertion]
+set fh [open [file join $views sdm_mapbank_$corner.insertion] w]
+puts $fh [format "%.1f" $insertion]
+close $fh
 report_clock_latency -clocks clk
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

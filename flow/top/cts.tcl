@@ -5,6 +5,13 @@
 source [file dirname [info script]]/tree_route.tcl
 source [file dirname [info script]]/output_branch.tcl
 
+# The tree builder reads the partitions' slow view with the registers' mean
+# as its clock tree arcs.
+set tree_lib [tree_view $::env(TOP_MACRO_LIB_SLOW) $::env(OBJECTS_DIR)/sdm_mapbank_slow_tree.lib]
+set ::env(SLOW_LIB_FILES) [lmap file $::env(SLOW_LIB_FILES) {
+    expr {$file eq $::env(TOP_MACRO_LIB_SLOW) ? $tree_lib : $file}
+}]
+
 open_stage 4_place
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
@@ -13,9 +20,9 @@ estimate_parasitics -placement
 # Clock tree
 # ----------------------------------------------------------------------------
 # The partitions' clk pins are macro sinks. The tree builder reads each one's
-# insertion delay from the max_clock_tree_path arc of the slow view and
-# starts the macro branch that much earlier than the register branch, so the
-# partitions are balanced by the tree itself and set_clock_latency is not used.
+# insertion delay from the clock tree arcs of the slow view and starts the
+# macro branch that much earlier than the register branch, so the partitions
+# are balanced by the tree itself and set_clock_latency is not used.
 
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list [list $tree_buffer] -root_buf $tree_buffer \

@@ -74,8 +74,11 @@ report_output_stage [output_control_pins]
 
 # Some routed wires carry far more load than the global route's estimate:
 # after run top_route_1, a 100 fF wire reached its register with 1,368 ps of
-# slew. Slew and load are repaired first, as in the partition's ECO.
-repair_design -slew_margin 10 -cap_margin 10
+# slew. Slew and load are repaired first, as in the partition's ECO. The
+# route below lays every net again, so the slew margin is 20%: with 10%,
+# six long spine wires ended at 328 to 337 ps against 320 ps after it (run
+# signoff_top_4).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 

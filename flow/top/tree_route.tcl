@@ -12,8 +12,8 @@ set legal_reach {160 130}
 # Clock report
 # ----------------------------------------------------------------------------
 # Late arrival of the rising clock edge at each sink, in ps, by corner. The
-# partitions add their own insertion delay, read from the max_clock_tree_path
-# arc of each corner's view.
+# partitions add their own insertion delay, the mean of their registers that
+# the views stage writes beside each corner's view.
 
 proc sink_arrivals {pin} {
     set arrivals {}
@@ -32,14 +32,38 @@ proc sink_arrivals {pin} {
 }
 
 proc view_insertion {library} {
+    set file [file rootname $library].insertion
+    if {![file exists $file]} {
+        fail "no insertion delay beside $library"
+    }
+    set fh [open $file]
+    set insertion [string trim [read $fh]]
+    close $fh
+    if {![string is double -strict $insertion]} {
+        fail "$file holds no insertion delay"
+    }
+    return $insertion
+}
+
+# Copy of a view whose clock tree arcs hold the registers' mean. The tree
+# builder balances a macro's clock pin to the mean of rise and fall of its
+# max_clock_tree_path, the latest register: 362.5 ps at SS against a mean of
+# 296.0 ps on run mapbank_route_5, which put every partition's registers
+# about 90 ps before the top's.
+proc tree_view {library out} {
+    set insertion [view_insertion $library]
     set fh [open $library]
     set text [read $fh]
     close $fh
-    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-              $text -> insertion]} {
-        fail "$library has no max_clock_tree_path arc"
+    set count [regsub -all {(timing_type\s*:\s*(?:min|max)_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\(")[0-9.]+} \
+                   $text "\\1$insertion\\2$insertion" text]
+    if {$count != 2} {
+        fail "$library has $count clock tree arcs, 2 expected"
     }
-    return $insertion
+    set fh [open $out w]
+    puts -nonewline $fh $text
+    close $fh
+    return $out
 }
 
 proc clock_report {name} {

@@ -109,5 +109,34 @@ passes "empty DRC report" {check_drc $clean_drc}
 expect "DRC marker" "1 DRC markers left*" {check_drc $bad_drc}
 expect "missing DRC report" "the router wrote no DRC report*" {check_drc $reports/test_missing_drc.rpt}
 
+# ----------------------------------------------------------------------------
+# Partition insertion delay
+# ----------------------------------------------------------------------------
+
+proc write_text {file text} {
+    set fh [open $file w]
+    puts -nonewline $fh $text
+    close $fh
+}
+
+set view_text [read [set fh [open $::env(TOP_MACRO_LIB_SLOW)]]][close $fh]
+set view $reports/test_view.lib
+write_text $view $view_text
+file delete $reports/test_view.insertion
+expect "view without insertion delay" "no insertion delay beside*" {view_insertion $view}
+write_text $reports/test_view.insertion "296,0\n"
+expect "unreadable insertion delay" "*holds no insertion delay" {view_insertion $view}
+write_text $reports/test_view.insertion "296.0\n"
+passes "tree view" {
+    set copy [read [set fh [open [tree_view $view $reports/test_tree.lib]]]][close $fh]
+    if {[regexp -all {values\("296.0"\)} $copy] != 4} {
+        error "the copy does not hold the insertion delay in all four tables"
+    }
+}
+write_text $view [regsub -all {max_clock_tree_path} $view_text {max_clock_tree_pth}]
+expect "view without its clock tree arc" "*has 1 clock tree arcs, 2 expected" {
+    tree_view $view $reports/test_tree.lib
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
