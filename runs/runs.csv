@@ -59,3 +59,5 @@ checks_3,both,checks,0.2,0.0,-65.9,n/a,n/a,n/a,f9e0499,"flat timing of the top o
 signoff_top_4,top,signoff,0.2,0.0,3.0,n/a,n/a,8364.0,7254f8a,"signoff --only slack,electrical on top_finish_2 (3 threads): slack 30 of 30 items (setup +0.235 ps, hold +2.99 ps); electrical 7 of 13: 6 pins over 320 ps at SS (worst 336.8 ps at _44306_/A), 3 at TT and FF, in both modes; rows in tb/pending read OPEN; see runs/signoff_top_3.rst section 5"
 probe_flat_clk_2,both,checks,n/a,n/a,-65.9,n/a,n/a,n/a,f9e0499,flat session of func SS on the inputs of checks_3 with the worst hold path reported clock-expanded: the partition tree takes 281 ps from its pin to the lkr_entry register (view 270 to 354 ps); the top clocks the partition pins at about 297 ps early and its stations at 761.9 ps late; the gap lies in the top tree balance; see runs/checks_3.rst section 3
 signoff_top_3,top,signoff,0.2,0.0,-0.9,n/a,0,8364.0,f9e0499,"full signoff run on top_finish_1 at -j 11 (2 h 13 min): SIGNOFF FAIL with 27 checks passed (drc on 872 windows, lvs, ir 1.02% and 0.98%, equiv, rtl, macros, clocks, crossings, gatesim, routing, levels); slack: hold -0.9 ps at FF at pilot_data[13]; electrical: 5 pins over 320 ps at SS (worst 341.8 ps); power 263.4 mW; see runs/signoff_top_3.rst"
+probe_view_arc_1,mapbank,views,n/a,n/a,n/a,n/a,n/a,n/a,9a7c27d,"partition session at SS on mapbank_route_5 as the views stage loads it: lkr_entry[0] leaves its inverter at 373.0 ps and reaches the pin 92.8 ps later over a 31.1 fF net, a wire that the flat sessions of checks_3 had lost; see runs/checks_4.rst section 1"
+checks_4,both,checks,0.2,0.0,-36.3,n/a,n/a,n/a,9a7c27d,"flat timing with each partition's half of a boundary net joined to the top's (merge_spef.py), on the top of top_finish_2 and 8 partitions of mapbank_route_5: setup met; hold -36.3 ps at SS (297 endpoints) and -14.1 ps at FF (97) in func, at the pilot_data inputs and the partitions' outputs into the stations; boundary clocks up to 99.7 ps from the mean; project 9 of 42 targets; see runs/checks_4.rst"
