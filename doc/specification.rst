@@ -713,8 +713,10 @@ loses more than 3%.
 
 The top's clock tree runs from the root at the spine's centre to each
 partition's ``clk`` pin and to the spine's registers, balanced against the
-partition's insertion delay from its timing view. Inside the partition the
-SRAM clock pins hang on the register tree behind their clock gates.
+partition's insertion delay, the mean clock arrival of its registers, which
+is written beside each corner's timing view. The view's own clock tree arc
+gives the latest register instead. Inside the partition the SRAM clock pins
+hang on the register tree behind their clock gates.
 
 A partition spends at most 40% of the period (377 ps) between a pin and its
 port register, so the top has 60% (566 ps) from its station to the pin and
