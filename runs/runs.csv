@@ -61,3 +61,4 @@ probe_flat_clk_2,both,checks,n/a,n/a,-65.9,n/a,n/a,n/a,f9e0499,flat session of f
 signoff_top_3,top,signoff,0.2,0.0,-0.9,n/a,0,8364.0,f9e0499,"full signoff run on top_finish_1 at -j 11 (2 h 13 min): SIGNOFF FAIL with 27 checks passed (drc on 872 windows, lvs, ir 1.02% and 0.98%, equiv, rtl, macros, clocks, crossings, gatesim, routing, levels); slack: hold -0.9 ps at FF at pilot_data[13]; electrical: 5 pins over 320 ps at SS (worst 341.8 ps); power 263.4 mW; see runs/signoff_top_3.rst"
 probe_view_arc_1,mapbank,views,n/a,n/a,n/a,n/a,n/a,n/a,9a7c27d,"partition session at SS on mapbank_route_5 as the views stage loads it: lkr_entry[0] leaves its inverter at 373.0 ps and reaches the pin 92.8 ps later over a 31.1 fF net, a wire that the flat sessions of checks_3 had lost; see runs/checks_4.rst section 1"
 checks_4,both,checks,0.2,0.0,-36.3,n/a,n/a,n/a,9a7c27d,"flat timing with each partition's half of a boundary net joined to the top's (merge_spef.py), on the top of top_finish_2 and 8 partitions of mapbank_route_5: setup met; hold -36.3 ps at SS (297 endpoints) and -14.1 ps at FF (97) in func, at the pilot_data inputs and the partitions' outputs into the stations; boundary clocks up to 99.7 ps from the mean; project 9 of 42 targets; see runs/checks_4.rst"
+signoff_top_5,top,signoff,0.2,0.0,3.0,n/a,0,n/a,8bf781a,"signoff run sdm_top in full with --record on top_finish_2: SIGNOFF OPEN, 28 passed; electrical open on the 6 slew rows of tb/pending (worst 336.8 ps at SS); slack 30 of 30, hold +3.0 ps at FF and +10.9 at SS; drc 258 rules, 10864 s; ir 1.02% VDD and 0.98% VSS; 3 h 1 min at -j 10; see runs/signoff_top_5.rst"

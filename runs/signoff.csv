@@ -28,10 +28,10 @@ sdm_top,core_area_um2,420044
 sdm_top,die_area_um2,433306
 sdm_top,excepted_endpoints,1032
 sdm_top,exceptions,11
-sdm_top,hold_slack_ns,-0.000917
+sdm_top,hold_slack_ns,0.002993
 sdm_top,max_delays_ns,14.943
 sdm_top,period_ns,0.943
-sdm_top,power_mw,263.435
+sdm_top,power_mw,263.437
 sdm_top,setup_slack_ns,0.000235
 sdm_top,synth_cells,41125
 sdm_top,timed_endpoints,43013

@@ -51,9 +51,9 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Top finish stage as committed | clean | setup, slew and hold swaps: setup +0.2 ps at SS, hold +4.5 ps at FF; sign-off slack 30 of 30 items (setup +0.2 ps, hold +3.0 ps); sign-off electrical still 6 slew items over (6 pins at SS, worst 336.8 ps against 320) | top_finish_2 (7254f8a), signoff_top_4 (7254f8a, slack and electrical only) |
 | Top global route congestion (review R8) | no overflow in the spine | no overflow (0 of 1154 x 1154 gcells over capacity) with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_3 (e6fc57c) |
 | Top rebuilt on the final views, global route | closed at SS and FF | on mapbank_route_5's views: no overflow; hold met at FF (+9.3 ps); setup met at SS but for 3 paths from llr_ready: the output stage's clock gate enable -50.2 ps, llr_valid -15.7 ps, in_ready -1.6 ps | top_grt_3 (e6fc57c) |
-| Flat timing, routed levels | setup and hold met at SS and FF in both modes | setup met (+0.2 ps at SS func); hold -65.9 ps at SS and -34.5 ps at FF in both modes, from the partitions' port registers, which are clocked 40 to 100 ps before the top's stations; project targets 8 of 42 met (port budgets, boundary clocks) | checks_3 (f9e0499, on top_finish_1 and mapbank_route_5) |
-| Top sign-off, full run | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (drc on the deck's sample, LVS, ir, equiv, rtl, macros, clocks, crossings, gatesim, routing, levels among them); slack misses hold at FF by 0.9 ps at one input (pilot_data[13]); electrical has 5 pins over 320 ps at SS (worst 341.8 ps); the committed finish stage closes the slack miss (signoff_top_4) and the slew items are on rows of tb/pending | signoff_top_3 (f9e0499, on top_finish_1) |
-| Static IR drop, top | 2.5% | 1.02% VDD and 0.98% VSS, with the grid of commit 33ee855 (sources at 1,014 and 975 bump points) | signoff_top_3 (f9e0499, on top_finish_1) |
+| Flat timing, routed levels | setup and hold met at SS and FF in both modes | with each partition's half of a boundary net joined to the top's: setup met (+0.2 ps at SS func); hold -36.3 ps at SS (297 endpoints) and -14.1 ps at FF (97) in func, at the pilot_data inputs and the partitions' outputs into the lane stations; project targets 9 of 42 met (port budgets, boundary clocks up to 99.7 ps from the mean) | checks_4 (9a7c27d, on top_finish_2 and mapbank_route_5) |
+| Top sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN on the committed finish stage: 28 checks pass (slack, drc on the deck's sample, LVS, ir, equiv, rtl, macros, clocks, crossings, gatesim, routing among them); electrical is open on the 6 slew items of tb/pending (worst 336.8 ps at SS against 320) | signoff_top_5 (8bf781a, on top_finish_2) |
+| Static IR drop, top | 2.5% | 1.02% VDD and 0.98% VSS, with the grid of commit 33ee855 (sources at 1,014 and 975 bump points) | signoff_top_5 (8bf781a, on top_finish_2) |
 
 ## State
 
@@ -84,35 +84,32 @@ Closed:
   llr_ready paths close. The finish stage's threshold swaps, which change
   no wire, bring setup at SS from -17.1 to +0.2 ps and keep hold at FF at
   +4.5 ps.
-* The top's full sign-off run on run top_finish_1 (runs/signoff_top_3.rst):
-  27 checks pass, drc, LVS, IR (1.02% and 0.98%), equiv, rtl, macros,
-  clocks, crossings, routing and gatesim among them; slack and electrical
-  miss.
-  On the committed finish stage (run top_finish_2) slack passes and 6
-  slew items stay (run signoff_top_4), each on a row of tb/pending.
+* The top's full sign-off run on its committed finish stage (run
+  top_finish_2; runs/signoff_top_5.rst) reads SIGNOFF OPEN: 28 checks
+  pass, slack, drc, LVS, IR (1.02% and 0.98%), equiv, rtl, macros, clocks,
+  crossings, routing and gatesim among them, and electrical is open on the
+  6 slew items of tb/pending. The run before it, on run top_finish_1,
+  failed slack by 0.9 ps (runs/signoff_top_3.rst).
+* Flat timing joins each partition's half of every boundary net to the
+  top's (commit 9a7c27d, runs/checks_4.rst).
 
 Open:
 
-* Flat timing of both levels misses hold: -65.9 ps at SS over 325
-  endpoints and -34.5 ps at FF over 121 in func, from the partitions'
-  port registers (`lkr_entry`) to the lane stations (run checks_3, commit
-  f9e0499). The project check finds the partitions' port registers
-  clocked 40 to 100 ps before the top's stations at SS. The top's clock
-  tree balances each partition's clock pin against the view's
-  `max_clock_tree_path` (353.8 ps at SS), the partition's latest sink,
-  while its registers' mean is 305.9 ps (signoff_mapbank_3); and the
-  views' clock-to-output arcs are longer than the flat paths, so neither
-  the top's flow nor the sign-off command, which both time the partition
-  by its views, sees the miss. A flat probe (flat_clk_2, in
-  runs/checks_3.rst) puts the gap at the top: the partition's tree takes
-  281 ps from its pin, within its view, while the top's tree clocks the
-  partitions' pins 38 ps early even by its own report and balances them
-  to the latest sink rather than the registers' mean. One top input path misses too, `pilot_data[13]` at
-  -49.4 ps at SS, where the sign-off command reads hold met at SS and
-  -0.9 ps at FF (run signoff_top_3); its input delay counts from the mean
-  clock arrival at the port registers, which the flat session computes
-  with the partitions' netlists in place. That difference is not yet
-  explained.
+* Flat timing of both levels misses hold: -36.3 ps at SS over 297
+  endpoints and -14.1 ps at FF over 97 in func (run checks_4, commit
+  9a7c27d, on the committed finish stage). The flat session now joins each
+  partition's half of a boundary net to the top's; before, OpenSTA kept
+  only the top's half, and the old figure of -65.9 ps came mostly from the
+  lost wire (runs/checks_4.rst). What remains comes from the clock balance
+  between the levels. The partitions' registers are clocked up to 100 ps
+  before the top's at SS, since the top's tree balanced each partition
+  pin to the view's latest register rather than the registers' mean. The
+  inputs' delays count from a mean that takes in those early registers,
+  and the views read a partition output's early arc up to about 30 ps
+  long. Commit e8a5c56 balances the tree to the registers' mean; on the
+  same placement its tree stage leaves the partitions 25 ps before the
+  top's registers at SS and 8 ps after at FF (run top_grt_4), and the top
+  is being rebuilt from that stage.
 * Six slew items of the sign-off electrical check: wires along the spine
   end at 328.5 to 336.8 ps against 320 ps (run signoff_top_4, commit
   7254f8a). The ECO's repair buffered the wires of the route stage; its
@@ -124,8 +121,6 @@ Open:
   SE pin (runs top_eco_4 and top_eco_5). Its repair is therefore made on
   wires that the route replaces: setup went from +0.04 ps on the repair's
   estimate to -17.1 ps extracted, which the finish stage's swaps mend.
-* The top has no full sign-off run on its committed finish stage (run
-  top_finish_2) yet; its slack and electrical checks ran (signoff_top_4).
 * The partition's finish stage fails its own check that each SRAM clock
   lies within 50 ps of the registers' mean at SS: two of sixteen arrive
   52.9 and 53.3 ps after it (run mapbank_route_5, commit f682a28). Their paths are timed
