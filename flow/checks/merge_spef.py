@@ -82,11 +82,23 @@ class Spef:
         raise SpefError(f"{self.path}: no *DESIGN line")
 
 
+    def unit(self, kind):
+        """Scale of the file's capacitance (C) or resistance (R) unit in F or ohm."""
+        scales = {"F": 1.0, "PF": 1e-12, "FF": 1e-15, "OHM": 1.0, "KOHM": 1e3}
+        for line in self.header:
+            if match := re.fullmatch(rf"\*{kind}_UNIT\s+(\S+)\s+(\S+)", line):
+                if match[2].upper() not in scales:
+                    break
+                return float(match[1]) * scales[match[2].upper()]
+        raise SpefError(f"{self.path}: no readable *{kind}_UNIT line")
+
+
 def net_id(block):
-    match = re.fullmatch(r"\*D_NET\s+\*(\d+)\s+(\S+)", block[0])
+    """Name of a net block as written (a name map index or a name) and its total capacitance."""
+    match = re.fullmatch(r"\*D_NET\s+(\S+)\s+(\S+)", block[0])
     if not match:
         raise SpefError(f"unparsed net header: {block[0][:80]}")
-    return int(match[1]), float(match[2])
+    return match[1], float(match[2])
 
 
 def split_block(block):
@@ -111,32 +123,44 @@ def split_block(block):
 # ----------------------------------------------------------------------------
 
 class Instance:
-    def __init__(self, name, index, top_id, offset, joined, partition_nets, port_nets):
+    def __init__(self, name, index, top_ref, offset, joined, partition_nets, port_nets, scale):
         self.name = name
         self.node_base = NODE_BASE * (index + 1)
-        self.top_id = top_id
+        # The instance as the top's file names it, a name map index or a name
+        self.top_ref = top_ref
         self.offset = offset
-        # partition net id -> top net id, for the nets joined at this instance
+        # partition net -> top net, for the nets joined at this instance
         self.joined = joined
         self.partition_nets = partition_nets
         self.port_nets = port_nets
+        self.ports = list(port_nets)
+        # capacitance and resistance of the partition's file in the top's units
+        self.scale = scale
+
+    def mapped(self, head):
+        if head.startswith("*"):
+            return f"*{self.offset + int(head[1:])}"
+        return f"{self.name}/{head}"
 
     def node(self, token):
-        if not token.startswith("*"):
-            port = token
-            if port not in self.port_nets:
+        head, colon, tail = token.partition(":")
+        if not colon and not head.startswith("*"):
+            if head not in self.port_nets:
                 raise SpefError(f"node {token} is no port of the partition")
-            net = self.port_nets[port]
+            net = self.port_nets[head]
             if net in self.joined:
-                return f"*{self.top_id}:{port}"
-            return f"*{self.offset + net}:{NODE_BASE - 1 - list(self.port_nets).index(port)}"
-        head, colon, tail = token[1:].partition(":")
-        number = int(head)
+                return f"{self.top_ref}:{head}"
+            return f"{self.mapped(net)}:{NODE_BASE - 1 - self.ports.index(head)}"
         if not colon:
-            return f"*{self.offset + number}"
-        if number in self.partition_nets and number in self.joined:
-            return f"*{self.joined[number]}:{self.node_base + int(tail)}"
-        return f"*{self.offset + number}:{tail}"
+            return self.mapped(head)
+        if head in self.joined:
+            return f"{self.joined[head]}:{self.node_base + int(tail)}"
+        return f"{self.mapped(head)}:{tail}"
+
+    def value(self, text, kind):
+        if self.scale[kind] == 1.0:
+            return text
+        return f"{float(text) * self.scale[kind]:.6g}"
 
     def translate(self, lines, kind):
         """Partition CONN, CAP or RES lines with this instance's names."""
@@ -157,11 +181,13 @@ class Instance:
                     fields[2] = self.node(fields[2])
                 else:
                     raise SpefError(f"unparsed capacitance: {line[:80]}")
+                fields[-1] = self.value(fields[-1], "C")
             else:
                 if len(fields) != 4:
                     raise SpefError(f"unparsed resistance: {line[:80]}")
                 fields[1] = self.node(fields[1])
                 fields[2] = self.node(fields[2])
+                fields[3] = self.value(fields[3], "R")
             result.append(fields)
         return result
 
@@ -189,12 +215,12 @@ def write_instance(arguments):
     instance, path = arguments
     with open(path, "w") as handle:
         for block in PARTITION.nets:
-            number, total = net_id(block)
-            if number in instance.joined:
+            name, total = net_id(block)
+            if name in instance.joined:
                 continue
             parts = split_block(block)
             translated = {kind: instance.translate(parts[kind], kind) for kind in parts}
-            write_block(handle, f"*{instance.offset + number}", total, translated)
+            write_block(handle, instance.mapped(name), total * instance.scale["C"], translated)
     return path
 
 
@@ -216,16 +242,18 @@ def main():
         PARTITION = partition = Spef(args.partition)
         cell = partition.design()
 
+        scale = {kind: partition.unit(kind) / top.unit(kind) for kind in "CR"}
+
         # Partition ports and their nets
         port_nets = {}
         for block in partition.nets:
-            number, _ = net_id(block)
+            name, _ = net_id(block)
             for row in split_block(block)["*CONN"]:
                 fields = row.split()
                 if fields[0] == "*P":
                     if fields[1] in port_nets:
                         raise SpefError(f"port {fields[1]} is on two nets of {cell}")
-                    port_nets[fields[1]] = number
+                    port_nets[fields[1]] = name
         # Inputs that reach no cell inside have no net.
         declared = {line.split()[0] for line in partition.ports}
         stray = [port for port in port_nets if port not in declared]
@@ -238,38 +266,40 @@ def main():
         joins = {}
         top_parts = []
         for block in top.nets:
-            number, total = net_id(block)
+            name, total = net_id(block)
             parts = split_block(block)
-            top_parts.append((number, total, parts))
+            top_parts.append((name, total, parts))
             for row in parts["*CONN"]:
                 fields = row.split()
                 if len(fields) >= 5 and fields[0] == "*I" and fields[3] == "*D" and fields[4] == cell:
-                    head, _, pin = fields[1][1:].partition(":")
-                    instance = int(head)
-                    instances.setdefault(instance, top.names.get(instance))
+                    ref, _, pin = fields[1].rpartition(":")
+                    instances.setdefault(ref, top.names.get(int(ref[1:])) if ref.startswith("*") else ref)
                     if pin not in declared:
-                        raise SpefError(f"top net *{number} reaches {pin}, no port of {cell}")
+                        raise SpefError(f"top net {name} reaches {pin}, no port of {cell}")
                     if pin not in port_nets:
                         continue
-                    key = (instance, port_nets[pin])
-                    if key in joins and joins[key] != number:
-                        raise SpefError(f"{cell} net {pin} of instance *{instance} joins top nets "
-                                        f"*{joins[key]} and *{number}")
-                    joins[key] = number
+                    key = (ref, port_nets[pin])
+                    if key in joins and joins[key] != name:
+                        raise SpefError(f"{cell} net {pin} of instance {ref} joins top nets "
+                                        f"{joins[key]} and {name}")
+                    joins[key] = name
         if not instances:
             raise SpefError(f"no instance of {cell} in {args.top}")
         if None in instances.values():
             raise SpefError(f"an instance of {cell} has no name in {args.top}")
 
-        stride = max(partition.names) + 1
-        base = (max(top.names) // stride + 1) * stride
+        stride = max(partition.names, default=0) + 1
+        base = (max(top.names, default=0) // stride + 1) * stride
         objects = []
-        for index, (top_id, name) in enumerate(sorted(instances.items(), key=lambda item: item[1])):
-            joined = {net: number for (instance, net), number in joins.items() if instance == top_id}
-            objects.append(Instance(name, index, top_id, base + index * stride, joined, partition_nets,
-                                    port_nets))
-        by_top_id = {instance.top_id: instance for instance in objects}
+        for index, (ref, name) in enumerate(sorted(instances.items(), key=lambda item: item[1])):
+            joined = {net: top_net for (instance, net), top_net in joins.items() if instance == ref}
+            objects.append(Instance(name, index, ref, base + index * stride, joined, partition_nets,
+                                    port_nets, scale))
+        by_ref = {instance.top_ref: instance for instance in objects}
         partition_blocks = {net_id(block)[0]: block for block in partition.nets}
+        halves_of = {}
+        for (ref, net), top_net in joins.items():
+            halves_of.setdefault(top_net, []).append((ref, net))
 
         # Partition halves of every instance, written in parallel
         chunks = [(instance, f"{args.out}.{index}") for index, instance in enumerate(objects)]
@@ -291,23 +321,22 @@ def main():
                 handle.write(line + "\n")
             handle.write("\n")
 
-            for number, total, parts in top_parts:
+            for name, total, parts in top_parts:
                 rows = {kind: [line.split() for line in parts[kind]] for kind in parts}
-                halves = [(instance, net) for (instance, net), joined in joins.items()
-                          if joined == number]
+                halves = halves_of.get(name, [])
                 if halves:
                     # The partition's pin stays as the node that joins both halves.
                     rows["*CONN"] = [row for row in rows["*CONN"]
                                      if not (len(row) >= 5 and row[4] == cell)]
-                    for instance_id, net in halves:
-                        instance = by_top_id[instance_id]
+                    for ref, net in halves:
+                        instance = by_ref[ref]
                         block = partition_blocks[net]
-                        total += net_id(block)[1]
+                        total += net_id(block)[1] * scale["C"]
                         half = split_block(block)
                         for kind in rows:
                             rows[kind].extend(instance.translate(half[kind], kind))
                         joined_count += 1
-                write_block(handle, f"*{number}", total, rows)
+                write_block(handle, name, total, rows)
 
             for path in written:
                 with open(path) as chunk:
@@ -321,7 +350,7 @@ def main():
         os.remove(path)
     os.replace(args.out + ".part", args.out)
     print(f"{len(objects)} instances of {cell}, {joined_count} partition nets joined to "
-          f"{len({number for number in joins.values()})} top nets, "
+          f"{len(halves_of)} top nets, "
           f"{len(partition.nets)} nets in each copy")
     return 0
 

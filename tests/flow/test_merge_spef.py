@@ -2,7 +2,7 @@
 # ============================================================================
 # test_merge_spef.py : SPEF join on small and doctored inputs
 # ============================================================================
-"""Join a two-net top with two copies of a one-port partition, then doctor the inputs."""
+"""Join a two-net top with two copies of a two-port partition, then doctor the inputs."""
 
 import re
 import subprocess
@@ -111,6 +111,38 @@ spare I
 """
 
 
+# The same top as an estimate writes it: no name map, fF and kohm
+TOP_LITERAL = HEADER.format(design="top").replace("1 PF", "1 FF").replace("1 OHM", "1 KOHM") + """
+*PORTS
+data I
+
+*D_NET data 3
+*CONN
+*P data I
+*I u_part0:in I *D part
+*I u_part1:in I *D part
+*CAP
+1 data 1
+2 data:1 2
+*RES
+1 data data:1 0.01
+2 data:1 u_part0:in 0.02
+3 data:1 u_part1:in 0.03
+*END
+
+*D_NET out0 1
+*CONN
+*I u_part0:out O *D part
+*I sink:A I *D BUFx2_ASAP7_75t_R
+*CAP
+1 out0:1 1
+*RES
+1 u_part0:out out0:1 0.005
+2 out0:1 sink:A 0.005
+*END
+"""
+
+
 def merge(folder, top, partition):
     (folder / "top.spef").write_text(top)
     (folder / "part.spef").write_text(partition)
@@ -175,6 +207,20 @@ def main():
         else:
             passed += 1
             print(f"ok    control joins: {output.strip()}")
+
+        code, output, out = merge(folder, TOP_LITERAL, PARTITION)
+        data = net_block(out.read_text(), "data") if code == 0 else ""
+        problems = [] if code == 0 else [f"exit {code}: {output}"]
+        for expected in ("*D_NET data 11", "u_part0:in data:10000007 0.04", "u_part1:in data:20000007 0.04",
+                         "data:10000007 3"):
+            if expected not in data:
+                problems.append(f"net data lacks '{expected}'")
+        if problems:
+            failed += 1
+            print("FAIL  join onto a top without a name map, in fF and kohm:\n  " + "\n  ".join(problems))
+        else:
+            passed += 1
+            print("ok    join onto a top without a name map, in fF and kohm")
 
         code, output, _ = merge(folder, TOP, PARTITION.replace("2 *1:7 *4:A 50.0", "2 *1:7 *4:A"))
         expect_failure("short resistance line", code, output, "unparsed resistance")
