@@ -51,6 +51,7 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Top finish stage as committed | clean | setup, slew and hold swaps: setup +0.2 ps at SS, hold +4.5 ps at FF; sign-off slack 30 of 30 items (setup +0.2 ps, hold +3.0 ps); sign-off electrical still 6 slew items over (6 pins at SS, worst 336.8 ps against 320) | top_finish_2 (7254f8a), signoff_top_4 (7254f8a, slack and electrical only) |
 | Top global route congestion (review R8) | no overflow in the spine | no overflow (0 of 1154 x 1154 gcells over capacity) with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_3 (e6fc57c) |
 | Top rebuilt on the final views, global route | closed at SS and FF | on mapbank_route_5's views: no overflow; hold met at FF (+9.3 ps); setup met at SS but for 3 paths from llr_ready: the output stage's clock gate enable -50.2 ps, llr_valid -15.7 ps, in_ready -1.6 ps | top_grt_3 (e6fc57c) |
+| Top clock tree balanced to the partitions' register mean, global route | closed at SS and FF | on top_finish_2's placement: setup +2.1 ps at SS, hold +3.7 ps at FF, no overflow; partitions' registers 31 ps before the top's at SS and 4.5 ps after at FF, against 103 and 39 ps before with the view's latest register | top_grt_4 (e8a5c56) |
 | Flat timing, routed levels | setup and hold met at SS and FF in both modes | with each partition's half of a boundary net joined to the top's: setup met (+0.2 ps at SS func); hold -36.3 ps at SS (297 endpoints) and -14.1 ps at FF (97) in func, at the pilot_data inputs and the partitions' outputs into the lane stations; project targets 9 of 42 met (port budgets, boundary clocks up to 99.7 ps from the mean) | checks_4 (9a7c27d, on top_finish_2 and mapbank_route_5) |
 | Top sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN on the committed finish stage: 28 checks pass (slack, drc on the deck's sample, LVS, ir, equiv, rtl, macros, clocks, crossings, gatesim, routing among them); electrical is open on the 6 slew items of tb/pending (worst 336.8 ps at SS against 320) | signoff_top_5 (8bf781a, on top_finish_2) |
 | Static IR drop, top | 2.5% | 1.02% VDD and 0.98% VSS, with the grid of commit 33ee855 (sources at 1,014 and 975 bump points) | signoff_top_5 (8bf781a, on top_finish_2) |
@@ -106,10 +107,16 @@ Open:
   pin to the view's latest register rather than the registers' mean. The
   inputs' delays count from a mean that takes in those early registers,
   and the views read a partition output's early arc up to about 30 ps
-  long. Commit e8a5c56 balances the tree to the registers' mean; on the
-  same placement its tree stage leaves the partitions 25 ps before the
-  top's registers at SS and 8 ps after at FF (run top_grt_4), and the top
-  is being rebuilt from that stage.
+  long. Commit e8a5c56 balances the tree to the registers' mean. On the
+  same placement, after global route, the partitions' registers stand 31
+  ps before the top's at SS and 4.5 ps after at FF, with setup and hold
+  met and no overflow (run top_grt_4). Its detailed route, ECO, finish,
+  flat check and sign-off are still to be made.
+* The flat check's estimate for a placed top reads no SDC, so the tree
+  gets the signal wires' resistance where the flow estimates clock wires
+  on M5; a flat run on top_grt_4's clock tree stage read hold -60.5 ps at
+  FF on paths that the stage itself meets (runs/top_grt_4.rst, section 4).
+  Flat figures are taken from extracted databases only.
 * Six slew items of the sign-off electrical check: wires along the spine
   end at 328.5 to 336.8 ps against 320 ps (run signoff_top_4, commit
   7254f8a). The ECO's repair buffered the wires of the route stage; its
