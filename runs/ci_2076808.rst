@@ -27,4 +27,8 @@ The ``STAGE CHECK FAIL`` lines of the log come from
 ``test-stage-checks-mapbank``, which feeds the partition's stage checks
 doctored inputs and passes when each of them fails.
 
-The commits after it change only runs/ and README.md.
+Of the commits after it, b81bbab changes ``flow/checks/merge_spef.py``
+and its test, which ``test-merge-spef`` in ci-checks runs. That target
+passed 8 of 8 cases on a clean worktree of commit e8c3919 with an empty
+``HOME``, and ``make -n ci`` parsed there. The other commits change only
+runs/ and README.md.
