@@ -92,16 +92,16 @@ clean-checks:
 # One session a corner. The slow one also writes the netlist.
 
 define checks_views
-$(2)/slow.spef: $(1) flow/checks/parasitics.tcl flow/checks/config.mk
+$(2)/slow.spef: $(1) flow/checks/parasitics.tcl flow/checks/config.mk $(3)
 	@mkdir -p $(2)
-	CHECK_ODB=$(1) CHECK_CORNER=slow CHECK_OUT=$(2) CHECK_PARASITICS=$(CHECKS_PARASITICS) \
+	CHECK_ODB=$(1) CHECK_CORNER=slow CHECK_OUT=$(2) CHECK_PARASITICS=$(CHECKS_PARASITICS) CHECK_SDC=$(3) \
 	    $(CHECKS_ORFS) run RUN_SCRIPT=$(abspath flow/checks/parasitics.tcl) \
 	    RUN_LOG_NAME_STEM=$(notdir $(2))_slow > $(2)/slow.log 2>&1 \
 	    || { tail -20 $(2)/slow.log; rm -f $$@; exit 1; }
 
-$(2)/fast.spef: $(1) flow/checks/parasitics.tcl flow/checks/config.mk
+$(2)/fast.spef: $(1) flow/checks/parasitics.tcl flow/checks/config.mk $(3)
 	@mkdir -p $(2)
-	CHECK_ODB=$(1) CHECK_CORNER=fast CHECK_OUT=$(2) CHECK_PARASITICS=$(CHECKS_PARASITICS) \
+	CHECK_ODB=$(1) CHECK_CORNER=fast CHECK_OUT=$(2) CHECK_PARASITICS=$(CHECKS_PARASITICS) CHECK_SDC=$(3) \
 	    $(CHECKS_ORFS) run RUN_SCRIPT=$(abspath flow/checks/parasitics.tcl) \
 	    RUN_LOG_NAME_STEM=$(notdir $(2))_fast > $(2)/fast.log 2>&1 \
 	    || { tail -20 $(2)/fast.log; rm -f $$@; exit 1; }
@@ -114,9 +114,9 @@ $(2)/figures.txt: $(1) flow/checks/database_figures.tcl
 	mv $$@.part $$@
 endef
 
-$(eval $(call checks_views,$(abspath $(CHECKS_TOP_ODB)),$(CHECKS_TOP_VIEWS)))
+$(eval $(call checks_views,$(abspath $(CHECKS_TOP_ODB)),$(CHECKS_TOP_VIEWS),$(abspath $(CHECKS_TOP_SDC))))
 ifneq ($(CHECKS_PART_VIEWS),$(CHECKS_TOP_VIEWS))
-$(eval $(call checks_views,$(abspath $(CHECKS_PART_ODB)),$(CHECKS_PART_VIEWS)))
+$(eval $(call checks_views,$(abspath $(CHECKS_PART_ODB)),$(CHECKS_PART_VIEWS),$(abspath $(CHECKS_PART_SDC))))
 endif
 
 # ----------------------------------------------------------------------------

@@ -78,7 +78,17 @@ if {$method eq "extract"} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef [file join $out $corner.spef]
 } else {
+    # The estimate needs the SDC's clocks to tell the tree's nets, which
+    # both flows estimate on M5. Without them every net took the signal
+    # wires' resistance, and a flat run on a placed top read hold 60 ps
+    # worse than the top's own stage (run top_grt_4). Ideal clock nets get
+    # no estimate at all, so the clocks propagate.
+    set ::SIGNOFF_MODE func
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
     source $::env(SET_RC_TCL)
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement -spef_file [file join $out $corner.spef]
 }
 
