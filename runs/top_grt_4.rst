@@ -74,17 +74,38 @@ congestion map (runs/top_congestion.png) was not drawn again.
 4. Flat check on the clock tree stage
 ======================================
 
-The project's flat timing ran on this build's clock tree database with the
-partition of run mapbank_route_5, clocks propagated and the top's
-parasitics estimated from placement, through the join of commit b81bbab
-(``CHECKS_CLOCKS=propagated``). The two FF sessions ended; func FF read
-hold -60.5 ps over 576 endpoints, among them paths wholly inside the top
-that the stage's own report meets (``u_dispatch.dsp_pair[47]`` to
-``dsp_cell[47]``, -58.7 ps). The checks' estimate reads no SDC, so it
-knows no clock net and gives the tree the signal wires' resistance, where
-the flow estimates clock wires on M5. Its clock arrivals, and so this
-run's hold figures, do not stand for the layout, and the SS sessions were
-stopped. The flat check of this build waits for its extracted database.
+The project's flat timing (run checks_5) ran on this build's clock tree
+database with the partition of run mapbank_route_5, clocks propagated and
+the top's parasitics estimated from placement
+(``CHECKS_CLOCKS=propagated``). These
+are not sign-off figures, and the top's wires are not yet routed.
+
+A first run, with the join of commit b81bbab, read hold -60.5 ps over 576
+endpoints at FF, among them paths wholly inside the top that the stage's
+own report meets (``u_dispatch.dsp_pair[47]`` to ``dsp_cell[47]``, -58.7
+ps). The checks' estimate read no SDC, so it knew no clock net: the tree
+got the signal wires' resistance (9.0 kohm on ``clknet_leaf_29_clk``)
+where the flow estimates clock wires on M5. The run was stopped before its
+SS sessions. Commit 7a67379 reads the level's SDC and propagates its
+clocks before the estimate (3.5 kohm on the same net); with a missing SDC
+the session stops with STA-0340. The run on that commit::
+
+    mode   corner  check      WNS ps      TNS ps  failing
+    func   SS      setup         2.1         0.0        0
+    func   SS      hold        -15.5      -174.6       29
+    func   FF      setup       115.6         0.0        0
+    func   FF      hold         -7.4      -109.6       29
+    shift  SS      hold        -15.5      -174.6       29
+    shift  FF      hold         -7.4      -109.6       29
+
+    boundary clock, func SS   insertion top 672..697, partition 679..715, worst 65.3 (u_part3)   within 47 ps of the mean   FAIL
+    boundary clock, func FF   insertion top 429..444, partition 457..478, worst 46.2 (u_part0)   within 47 ps of the mean   PASS
+
+The 29 hold misses all run from a partition's ``lkr_entry`` registers to
+the lane stations (worst ``u_part5``, bit 62), the view error of
+runs/checks_4.rst, section 3. The inputs, which missed by up to 36.3 ps
+on the committed layout, now meet hold. The project check meets 12 of 42
+targets (9 on the committed layout).
 
 5. Not done
 ===========

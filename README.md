@@ -110,13 +110,15 @@ Open:
   long. Commit e8a5c56 balances the tree to the registers' mean. On the
   same placement, after global route, the partitions' registers stand 31
   ps before the top's at SS and 4.5 ps after at FF, with setup and hold
-  met and no overflow (run top_grt_4). Its detailed route, ECO, finish,
-  flat check and sign-off are still to be made.
-* The flat check's estimate for a placed top reads no SDC, so the tree
-  gets the signal wires' resistance where the flow estimates clock wires
-  on M5; a flat run on top_grt_4's clock tree stage read hold -60.5 ps at
-  FF on paths that the stage itself meets (runs/top_grt_4.rst, section 4).
-  Flat figures are taken from extracted databases only.
+  met and no overflow (run top_grt_4). Flat timing on its clock tree stage,
+  with the top's wires estimated (run checks_5, commit 7a67379), misses
+  hold by 15.5 ps at SS and 7.4 ps at FF on 29 endpoints, all of them
+  `lkr_entry` paths; the inputs meet hold. Its detailed route, ECO,
+  finish, extracted flat check and sign-off are still to be made.
+* The partitions' views read the early arc of an output about 30 ps long
+  (section 3 of runs/checks_4.rst), and neither the flow's hold repair nor
+  the sign-off command's slack check sees the difference. The flat check
+  is the only measure of it.
 * Six slew items of the sign-off electrical check: wires along the spine
   end at 328.5 to 336.8 ps against 320 ps (run signoff_top_4, commit
   7254f8a). The ECO's repair buffered the wires of the route stage; its
