@@ -110,5 +110,7 @@ targets (9 on the committed layout).
 5. Not done
 ===========
 
-The detailed route was started at 14 threads after this record; the ECO,
-finish and sign-off of this build have not been made.
+A detailed route of this build at 14 threads was stopped 40 minutes in,
+during its optimization iteration 1; iteration 0 had taken 36 minutes,
+against 34 on run top_route_4. The detailed route, ECO, finish, extracted flat
+check and sign-off of this build are still to be made.
