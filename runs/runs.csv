@@ -65,3 +65,4 @@ signoff_top_5,top,signoff,0.2,0.0,3.0,n/a,0,n/a,8bf781a,"signoff run sdm_top in 
 top_grt_4,top,grt,2.1,0.0,3.7,0,n/a,8280.8,e8a5c56,"clock tree balanced to the partitions' register mean (296.0 ps SS, 191.1 ps FF) on top_finish_2's placement: clock tree stage setup +2.1 ps, hold +4.4 ps, 5353 hold buffers (6099 before); global route no overflow, setup +2.1 ps, hold +3.7 ps; partitions 31.1 ps before the top's registers at SS and 4.5 ps after at FF (103.1 and 39.3 ps before); see runs/top_grt_4.rst"
 ci_2076808,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,2076808,".ci/run on a clean worktree with an empty HOME: rc 0 in 1461 s, test-merge-spef 7 of 7; see runs/ci_2076808.rst"
 checks_5,both,checks,2.1,0.0,-15.5,n/a,n/a,n/a,7a67379,"flat timing on the clock tree stage of top_grt_4 (top parasitics estimated with the SDC's clocks on M5, partition extracted, clocks propagated; not sign-off figures): setup met; hold -15.5 ps at SS and -7.4 ps at FF on 29 lkr_entry endpoints, inputs met; boundary clocks 65.3 ps at SS (FAIL), 46.2 ps at FF (PASS); project 12 of 42; see runs/top_grt_4.rst section 4"
+ci_b12612c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,b12612c,".ci/run on a clean worktree with an empty HOME: rc 0 in 925 s, test-merge-spef 8 of 8; see runs/ci_b12612c.rst"
