@@ -14,8 +14,8 @@ status 0 after 925 s. Its lines of result::
     SIGNOFF PARTIAL sdm_top (not signed off): 4 passed; not applicable: placement; not run: ...
     SIGNOFF PARTIAL sdm_mapbank (not signed off): 5 passed; not run: ...
     STAGE floorplan PASSED
-    SIGNOFF PARTIAL sdm_top (not signed off): 5 passed; not run: ...
     STAGE pdn PASSED
+    SIGNOFF PARTIAL sdm_top (not signed off): 5 passed; not run: ...
     STAGE place PASSED
     7 passed, 0 failed                    (test-check-floorplan-mapbank)
     17 passed, 0 failed                   (test-stage-checks-mapbank)
