@@ -52,6 +52,7 @@ ci-checks:
 	$(MAKE) cases-check
 	$(MAKE) bench-x
 	$(MAKE) test-merge-spef
+	$(MAKE) test-early-view
 
 ci-flow-mapbank:
 	$(MAKE) mapbank-place

@@ -13,17 +13,23 @@ The block is delivered as the top level ``sdm_top`` with eight copies of one
 hardened partition ``sdm_mapbank``. The following views are built by ``make``
 from the repository. Views that have not been built yet are marked as such.
 
-=====================  ======================================  ==================
+=====================  ======================================  ============================
 View                   Source                                  State
-=====================  ======================================  ==================
+=====================  ======================================  ============================
 RTL                    rtl/\*.sv                               available
 Constraints            flow/sdc/sdm_top.sdc, modes by          available
                        ``SIGNOFF_MODE``
-Partition abstract     LEF, Liberty per corner, netlist        placed partition
-Top GDS                routed and finished top                 not built yet
-Scan-inserted netlist  netlist after scan stitch               placed only
-SPEF                   extracted by the sign-off run           not built yet
-=====================  ======================================  ==================
+Partition abstract     LEF, Liberty per corner with an early   routed partition (run
+                       copy for min delays, netlist, SPEF      mapbank_route_5)
+Top GDS                routed and finished top                 run top_finish_2
+Scan-inserted netlist  netlist after scan stitch               routed (run top_finish_2)
+SPEF                   extracted by the sign-off run           run signoff_top_5
+=====================  ======================================  ============================
+
+A timing view gives each output one clk-to-output arc, from the latest
+arrival at the pin. The early copy moves those arcs to the earliest arrival,
+and is read with ``read_liberty -min`` for the same corner (specification,
+section 12.4).
 
 2. Clocks and resets
 ====================

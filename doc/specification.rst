@@ -718,6 +718,24 @@ is written beside each corner's timing view. The view's own clock tree arc
 gives the latest register instead. Inside the partition the SRAM clock pins
 hang on the register tree behind their clock gates.
 
+Each output's clk-to-output arc in a timing view is built from the latest
+arrival at the pin, and a single view would give the top that arrival for
+its min delays too. Each corner's view therefore has an early copy,
+``sdm_mapbank_<corner>_early.lib``, whose clk-to-output arcs are moved
+earlier by the pin's latest less its earliest arrival, taken in the
+partition's session under the model's conditions (no derates, no port
+loads). The top's stages read the early copy for min delays only. On the
+partition of run mapbank_route_5 the arcs move by 15.0 to 36.6 ps at SS and
+8.4 to 21.0 ps at FF (run views_early_2). The sign-off command times the top
+by the views as given, so its hold slack at the top leaves this out; the
+flat timing check covers it.
+
+The views are written from the partition's SDC without its port driver and
+without its 5 fF output load. A load that has been read stays in the
+parasitics that the timing engine reduces for each driver, so the view would
+carry it under the top's own load; on ``lkr_entry[62]`` at SS that made the
+arc 26 ps later (run views_early_2).
+
 A partition spends at most 40% of the period (377 ps) between a pin and its
 port register, so the top has 60% (566 ps) from its station to the pin and
 back, counted from the mean clock arrival at the partition's boundary

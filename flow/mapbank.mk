@@ -119,11 +119,25 @@ $(MAPBANK_BUILD)/final.gds: $(MAPBANK_BUILD)/final.odb
 	$(MAPBANK_ORFS) RESULTS_DIR=$(MAPBANK_BUILD)/gds do-klayout_tech do-klayout do-gds-merged
 	cp $(MAPBANK_BUILD)/gds/6_1_merged.gds $@
 
-# Each corner's views come from a session of its own.
-$(MAPBANK_BUILD)/views/sdm_mapbank_fast.lib: $(MAPBANK_BUILD)/final.odb flow/mapbank/views.tcl $(MAPBANK_COMMON)
+# Each corner's views come from a session of its own. Each view gets an early
+# copy, with its clk-to-output arcs at the earliest arrivals, for the top's
+# min delays.
+mapbank_early       = $(PYTHON) flow/mapbank/early_view.py --lib $(MAPBANK_BUILD)/views/sdm_mapbank_$(1).lib \
+                      --rows $(MAPBANK_BUILD)/views/sdm_mapbank_$(1).early \
+                      --out $(MAPBANK_BUILD)/views/sdm_mapbank_$(1)_early.lib || { rm -f $@; exit 1; }
+
+$(MAPBANK_BUILD)/views/sdm_mapbank_fast.lib: $(MAPBANK_BUILD)/final.odb flow/mapbank/views.tcl \
+                                             flow/mapbank/early_view.py $(MAPBANK_COMMON)
 	$(call mapbank_stage,flow/mapbank/views.tcl,10_views_slow,VIEW_CORNER=slow)
+	$(call mapbank_early,slow)
 	$(call mapbank_stage,flow/mapbank/views.tcl,10_views_typical,VIEW_CORNER=typical)
+	$(call mapbank_early,typical)
 	$(call mapbank_stage,flow/mapbank/views.tcl,10_views_fast,VIEW_CORNER=fast)
+	$(call mapbank_early,fast)
+
+.PHONY: test-early-view
+test-early-view:  ## sdm_mapbank: the early view's generator fails on doctored inputs
+	$(PYTHON) tests/flow/test_early_view.py
 
 .PHONY: test-check-floorplan-mapbank
 test-check-floorplan-mapbank:  ## sdm_mapbank: the floorplan check fails on doctored copies

@@ -15,8 +15,11 @@ MAPBANK_VIEWS      ?= $(abspath $(BUILD)/mapbank/views)
 TOP_MACRO_LEF      ?= $(MAPBANK_VIEWS)/sdm_mapbank.lef
 TOP_MACRO_LIB_SLOW ?= $(MAPBANK_VIEWS)/sdm_mapbank_slow.lib
 TOP_MACRO_LIB_FAST ?= $(MAPBANK_VIEWS)/sdm_mapbank_fast.lib
+TOP_MACRO_LIB_SLOW_EARLY ?= $(TOP_MACRO_LIB_SLOW:.lib=_early.lib)
+TOP_MACRO_LIB_FAST_EARLY ?= $(TOP_MACRO_LIB_FAST:.lib=_early.lib)
 TOP_MACRO_VIEWS     = $(TOP_MACRO_LEF) $(TOP_MACRO_LIB_SLOW) $(TOP_MACRO_LIB_FAST) \
-                      $(TOP_MACRO_LIB_SLOW:.lib=.insertion) $(TOP_MACRO_LIB_FAST:.lib=.insertion)
+                      $(TOP_MACRO_LIB_SLOW:.lib=.insertion) $(TOP_MACRO_LIB_FAST:.lib=.insertion) \
+                      $(TOP_MACRO_LIB_SLOW_EARLY) $(TOP_MACRO_LIB_FAST_EARLY)
 
 # Routed partition layout, merged into the top's GDS once it exists. Until
 # then the partition stays an empty cell of its abstract's outline.
@@ -42,6 +45,8 @@ TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                       TOP_MACRO_LEF=$(TOP_MACRO_LEF) \
                       TOP_MACRO_LIB_SLOW=$(TOP_MACRO_LIB_SLOW) \
                       TOP_MACRO_LIB_FAST=$(TOP_MACRO_LIB_FAST) \
+                      TOP_MACRO_LIB_SLOW_EARLY=$(TOP_MACRO_LIB_SLOW_EARLY) \
+                      TOP_MACRO_LIB_FAST_EARLY=$(TOP_MACRO_LIB_FAST_EARLY) \
                       DONT_USE_CELLS="$(TOP_DONT_USE)" \
                       WORK_HOME=$(TOP_BUILD)/orfs \
                       RESULTS_DIR=$(TOP_BUILD)/results \

@@ -25,10 +25,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 extract_stage [file join $views sdm_mapbank_$corner.spef] $corner
 
-# The model is written without port drivers, which write_timing_model would
-# otherwise count into every arc. The tree is built, so the port budgets
+# The model is written without port drivers or loads, which write_timing_model
+# would otherwise count into every arc. The tree is built, so the port budgets
 # follow the registers' mean clock arrival.
-set ::sdc_no_port_driver 1
+set ::sdc_no_port_environment 1
 set ::clock_tree_built 1
 read_constraints $::env(MAPBANK_SDC)
 set_propagated_clock [all_clocks]
@@ -51,6 +51,30 @@ report_clock_latency -clocks clk
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay min -digits 1
+
+# ----------------------------------------------------------------------------
+# Earliest arrivals at the outputs
+# ----------------------------------------------------------------------------
+# write_timing_model builds each clk-to-output arc from the latest arrival
+# at the pin, and the top would take it for the earliest too. The latest and
+# earliest arrival of each edge are written beside the view, in the model's
+# conditions (no derates; the SDC set no port load), and early_view.py moves
+# the arcs of an early copy by their difference. The view has no path from an
+# input to an output (early_view.py stops on one), so every arrival here is a
+# register's.
+
+unset_timing_derate
+set fh [open [file join $views sdm_mapbank_$corner.early] w]
+puts $fh "# pin edge latest earliest (ps), no derates, no port loads, corner $corner"
+foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach edge {rise fall} {
+        puts $fh [format "%s %s %s %s" [get_full_name $port] $edge \
+                      [get_property $pin arrival_max_$edge] \
+                      [get_property $pin arrival_min_$edge]]
+    }
+}
+close $fh
 
 # ----------------------------------------------------------------------------
 # Abstract and netlist

@@ -48,12 +48,16 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
 # Port environment
 # ----------------------------------------------------------------------------
 
-# Abstract views are written without a driver, which would otherwise be
-# counted into every arc of the timing model.
-if {![info exists ::sdc_no_port_driver]} {
+# Abstract views are written without a driver or a load, which would
+# otherwise be counted into every arc of the timing model. A load once read
+# stays in the parasitics that OpenSTA reduces for each driver: set_load 0
+# afterwards changed nothing, and the views of run mapbank_route_5 timed each
+# output with 5 fF beyond its own wire (40.3 ps for lkr_entry[62]'s INVx1 at
+# SS, where flat timing gives 28.7).
+if {![info exists ::sdc_no_port_environment]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+    set_load 5.0 [all_outputs]
 }
-set_load 5.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets on clk

@@ -11,9 +11,23 @@ set reports   $::env(REPORTS_DIR)
 # Loading
 # ----------------------------------------------------------------------------
 
+# The partitions' views give each output the latest arrival of its registers
+# and paths, which min delays would take too. Each corner's early copy, read
+# for min delays only, gives the earliest.
 proc load_libraries {} {
+    set early {}
+    foreach corner $::env(CORNERS) {
+        set file $::env(TOP_MACRO_LIB_[string toupper $corner]_EARLY)
+        if {![file readable $file]} {
+            fail "no early view $file"
+        }
+        lappend early $corner $file
+    }
     source $::env(PLATFORM_TCL)
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    foreach {corner file} $early {
+        read_liberty -corner $corner -min $file
+    }
 }
 
 # A stage after the tree sets ::clock_tree_built first, so that the SDC

@@ -138,5 +138,30 @@ expect "view without its clock tree arc" "*has 1 clock tree arcs, 2 expected" {
     tree_view $view $reports/test_tree.lib
 }
 
+# ----------------------------------------------------------------------------
+# Early views
+# ----------------------------------------------------------------------------
+
+set early $::env(TOP_MACRO_LIB_SLOW_EARLY)
+set ::env(TOP_MACRO_LIB_SLOW_EARLY) $reports/test_missing_early.lib
+expect "missing early view" "no early view*test_missing_early.lib" {load_libraries}
+set ::env(TOP_MACRO_LIB_SLOW_EARLY) $early
+
+# The early copy is read for min delays only: report_edges gives each arc as
+# min:max of the slow corner, then of the fast one, and a partition output's
+# min arc is earlier than its max arc at both.
+passes "early view for min delays" {
+    sta::redirect_string_begin
+    report_edges -from [get_pins u_part0/clk] -to [get_pins {u_part0/lkr_entry[0]}]
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ -> v ([-0-9.]+):([-0-9.]+):([-0-9.]+):([-0-9.]+)} $text -> \
+              slow_min slow_max fast_min fast_max]} {
+        error "no falling arc in: $text"
+    }
+    if {$slow_max - $slow_min < 10.0 || $fast_max - $fast_min < 5.0} {
+        error "lkr_entry\[0\] min:max is $slow_min:$slow_max at SS, $fast_min:$fast_max at FF"
+    }
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
