@@ -66,3 +66,6 @@ top_grt_4,top,grt,2.1,0.0,3.7,0,n/a,8280.8,e8a5c56,"clock tree balanced to the p
 ci_2076808,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,2076808,".ci/run on a clean worktree with an empty HOME: rc 0 in 1461 s, test-merge-spef 7 of 7; see runs/ci_2076808.rst"
 checks_5,both,checks,2.1,0.0,-15.5,n/a,n/a,n/a,7a67379,"flat timing on the clock tree stage of top_grt_4 (top parasitics estimated with the SDC's clocks on M5, partition extracted, clocks propagated; not sign-off figures): setup met; hold -15.5 ps at SS and -7.4 ps at FF on 29 lkr_entry endpoints, inputs met; boundary clocks 65.3 ps at SS (FAIL), 46.2 ps at FF (PASS); project 12 of 42; see runs/top_grt_4.rst section 4"
 ci_b12612c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,b12612c,".ci/run on a clean worktree with an empty HOME: rc 0 in 925 s, test-merge-spef 8 of 8; see runs/ci_b12612c.rst"
+views_early_1,sdm_mapbank,views,n/a,n/a,n/a,n/a,n/a,n/a,9c6d619,"views of mapbank_route_5 with early rows and early copies, SDC still with its 5 fF output load (flow before 9c6d619s SDC change): clk-to-output arcs moved 15.0 to 36.6 ps at SS; see runs/views_early.rst"
+views_early_2,sdm_mapbank,views,n/a,n/a,n/a,n/a,n/a,n/a,9c6d619,"views of mapbank_route_5 without port driver and load, with early copies: lkr_entry[62] earliest 355.1 ps at SS (381.1 with the load); early shifts 15.0 to 36.6 ps at SS, 8.4 to 21.0 ps at FF; rows against view within 0.001 ps; see runs/views_early.rst"
+probe_early_top,top,grt,2.1,n/a,-4.25,n/a,n/a,n/a,9c6d619,"global route stage of top_grt_4 re-timed with the early views of views_early_1: hold -4.2 ps at SS (1 endpoint), -4.25 ps at FF (2), all return_entry paths; see runs/views_early.rst section 4"
