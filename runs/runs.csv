@@ -69,3 +69,4 @@ ci_b12612c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,b12612c,".ci/run on a clean worktree 
 views_early_1,sdm_mapbank,views,n/a,n/a,n/a,n/a,n/a,n/a,9c6d619,"views of mapbank_route_5 with early rows and early copies, SDC still with its 5 fF output load (flow before 9c6d619s SDC change): clk-to-output arcs moved 15.0 to 36.6 ps at SS; see runs/views_early.rst"
 views_early_2,sdm_mapbank,views,n/a,n/a,n/a,n/a,n/a,n/a,9c6d619,"views of mapbank_route_5 without port driver and load, with early copies: lkr_entry[62] earliest 355.1 ps at SS (381.1 with the load); early shifts 15.0 to 36.6 ps at SS, 8.4 to 21.0 ps at FF; rows against view within 0.001 ps; see runs/views_early.rst"
 probe_early_top,top,grt,2.1,n/a,-4.25,n/a,n/a,n/a,9c6d619,"global route stage of top_grt_4 re-timed with the early views of views_early_1: hold -4.2 ps at SS (1 endpoint), -4.25 ps at FF (2), all return_entry paths; see runs/views_early.rst section 4"
+ci_93beefd,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,93beefd,".ci/run on a clean worktree with an empty HOME, beside a detailed route: rc 0 in 1231 s, test-early-view 11 of 11; see runs/ci_93beefd.rst"
