@@ -53,6 +53,9 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Top rebuilt on the final views, global route | closed at SS and FF | on mapbank_route_5's views: no overflow; hold met at FF (+9.3 ps); setup met at SS but for 3 paths from llr_ready: the output stage's clock gate enable -50.2 ps, llr_valid -15.7 ps, in_ready -1.6 ps | top_grt_3 (e6fc57c) |
 | Top clock tree balanced to the partitions' register mean, global route | closed at SS and FF | on top_finish_2's placement: setup +2.1 ps at SS, hold +3.7 ps at FF, no overflow; partitions' registers 31 ps before the top's at SS and 4.5 ps after at FF, against 103 and 39 ps before with the view's latest register | top_grt_4 (e8a5c56) |
 | Flat timing, routed levels | setup and hold met at SS and FF in both modes | with each partition's half of a boundary net joined to the top's: setup met (+0.2 ps at SS func); hold -36.3 ps at SS (297 endpoints) and -14.1 ps at FF (97) in func, at the pilot_data inputs and the partitions' outputs into the lane stations; project targets 9 of 42 met (port budgets, boundary clocks up to 99.7 ps from the mean) | checks_4 (9a7c27d, on top_finish_2 and mapbank_route_5) |
+| Top rebuilt on the balanced tree: route, ECO, finish | clean, closed at SS and FF | route 0 markers (2 h 12 min); ECO on the views of views_early_2 with every net routed again, 0 markers, 67 hold buffers for the partitions' outputs; finish: setup +0.3 ps at SS, hold -12.8 ps at FF on 3 scan paths inside the top with no cell between the flops; GDS | top_route_5 (e8a5c56), top_eco_7 and top_finish_3 (9c6d619) |
+| Flat timing on the rebuilt top | setup and hold met at SS and FF in both modes | on the ECO database: the partitions' outputs meet hold (+14.25 ps at SS, was -15.5); func SS setup -11.1 ps (52, top paths that the finish stage's swaps mend in the flow), hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39 (the 3 scan paths and 36 partition inputs, worst -6.9 ps); shift met; project targets 10 of 42 | checks_6 (7d9cc51, on top_eco_7 and mapbank_route_5) |
+| Top sign-off on the rebuilt top, slack and electrical only | SIGNOFF PASS | no sign-off (`--only parasitics,slack,electrical`): setup met at every corner in both modes (+0.25 ps at SS); hold fails on the 3 scan paths (-7.95 ps at SS, -12.8 ps at FF); slew 4 pins at SS, worst 354.0 ps; all on rows of tb/pending | signoff_top_6 (7d9cc51, on top_finish_3) |
 | Top sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN on the committed finish stage: 28 checks pass (slack, drc on the deck's sample, LVS, ir, equiv, rtl, macros, clocks, crossings, gatesim, routing among them); electrical is open on the 6 slew items of tb/pending (worst 336.8 ps at SS against 320) | signoff_top_5 (8bf781a, on top_finish_2) |
 | Static IR drop, top | 2.5% | 1.02% VDD and 0.98% VSS, with the grid of commit 33ee855 (sources at 1,014 and 975 bump points) | signoff_top_5 (8bf781a, on top_finish_2) |
 
@@ -93,40 +96,48 @@ Closed:
   failed slack by 0.9 ps (runs/signoff_top_3.rst).
 * Flat timing joins each partition's half of every boundary net to the
   top's (commit 9a7c27d, runs/checks_4.rst).
+* The partition's views no longer carry the SDC's 5 fF output load, which
+  stayed in the reduced parasitics and made a small driver's arc up to
+  26 ps late, and each view has an early copy that the top reads for min
+  delays (commit 9c6d619, runs views_early_1 and views_early_2,
+  runs/views_early.rst). On the path that flat timing failed by 15.5 ps,
+  the top with the early copy alone still read +4.9 ps; with both fixes
+  the top's view of it is about 6 ps earlier than flat timing.
 
 Open:
 
-* Flat timing of both levels misses hold: -36.3 ps at SS over 297
-  endpoints and -14.1 ps at FF over 97 in func (run checks_4, commit
-  9a7c27d, on the committed finish stage). The flat session now joins each
-  partition's half of a boundary net to the top's; before, OpenSTA kept
-  only the top's half, and the old figure of -65.9 ps came mostly from the
-  lost wire (runs/checks_4.rst). What remains comes from the clock balance
-  between the levels. The partitions' registers are clocked up to 100 ps
-  before the top's at SS, since the top's tree balanced each partition
-  pin to the view's latest register rather than the registers' mean. The
-  inputs' delays count from a mean that takes in those early registers,
-  and the views read a partition output's early arc up to about 30 ps
-  long. Commit e8a5c56 balances the tree to the registers' mean. On the
-  same placement, after global route, the partitions' registers stand 31
-  ps before the top's at SS and 4.5 ps after at FF, with setup and hold
-  met and no overflow (run top_grt_4). Flat timing on its clock tree stage,
-  with the top's wires estimated (run checks_5, commit 7a67379), misses
-  hold by 15.5 ps at SS and 7.4 ps at FF on 29 endpoints, all of them
-  `lkr_entry` paths; the inputs meet hold. Its detailed route, ECO,
-  finish, extracted flat check and sign-off are still to be made.
-* The partitions' views read the early arc of an output about 30 ps long
-  (section 3 of runs/checks_4.rst), and neither the flow's hold repair nor
-  the sign-off command's slack check sees the difference. The flat check
-  is the only measure of it.
-* Six slew items of the sign-off electrical check: wires along the spine
-  end at 328.5 to 336.8 ps against 320 ps (run signoff_top_4, commit
-  7254f8a). The ECO's repair buffered the wires of the route stage; its
-  route then lays every net again (below), and the finish stage's SLVT
-  drivers gain only 7 ps on these resistive wires. Commit e8a5c56 gives
-  the ECO's repair a 20% slew margin for them; it has not run on a routed
-  top yet. The items are on rows of tb/pending, and the full run
-  signoff_top_5 confirmed them.
+* The committed layout is still that of run top_finish_2, on which flat
+  timing misses hold by 36.3 ps at SS and 14.1 ps at FF (run checks_4).
+  The rebuilt top (runs top_route_5, top_eco_7 and top_finish_3;
+  runs/top_route_5.rst), with its tree balanced to the partitions'
+  register mean (commit e8a5c56) and its ECO on the corrected and early
+  views (commit 9c6d619), closes the partitions' outputs in flat timing
+  (+14.25 ps at SS, run checks_6). It still misses:
+  * hold at FF on 3 scan paths inside the top, QN straight to SI between
+    stations with about 41 ps of clock skew (-12.85 ps flat, -12.8 ps in
+    the flow); they need a delay cell, in a further ECO round;
+  * flat hold at FF on 36 partition inputs from the top's `dsp_cell`
+    registers (worst -6.9 ps), where the views read +5.0 ps. The views
+    are written with derates set aside, and on `dsp_cell[41]` at FF the
+    derates add 11.9 ps to the hold requirement (probe probe_in41,
+    section 6 of runs/top_route_5.rst);
+  * flat setup at SS on the ECO database (-11.1 ps), which the finish
+    stage's swaps mend in the flow; flat timing has not run on the finish
+    stage, and neither has the full sign-off run.
+* The sign-off command times the top by the views as given, so its hold
+  slack leaves out the early copies; the flat check is the only measure of
+  the partitions' earliest paths at the top. The views are written with a
+  step on the partitions' `clk` port, where the top delivers about 23 ps
+  of slew at SS, so their clk-to-output arcs are about 10 ps early at SS
+  (runs/views_early.rst, section 3): safe for hold, not for setup, which
+  flat timing judges.
+* Slew items of the sign-off electrical check, on rows of tb/pending:
+  long spine wires end over 320 ps. On the committed layout, 6 pins at SS,
+  worst 336.8 ps (run signoff_top_4, confirmed by signoff_top_5); on the
+  rebuilt top, 4 pins at SS, worst 354.0 ps at `feed_pwdata_2023123/A`
+  (run signoff_top_6). The ECO's 20% slew margin (commit e8a5c56) did not
+  hold them, since its route lays every wire again after the repair
+  (below); they need a repair on the ECO's own wires.
 * The ECO stage routes every signal net again from its guide (commit
   010b3c6, run top_eco_6, 1 h 58 min at 14 threads), since keeping the
   untouched nets' wires stopped its route with DRT-1231 on a scan flop's
