@@ -14,7 +14,32 @@ EARLY = ROOT / "flow" / "mapbank" / "early_view.py"
 
 # Two outputs, both clocked; q1 has its own load of 2.0 fF inside the axis,
 # q2 of 0.5 fF below it (extrapolated).
-LIB = """library (part_slow) {
+AXIS = '"1.00000,  3.00000,  9.00000"'
+TRANSITION = '"10.00000,20.00000,50.00000"'
+
+
+def output_pin(name, load, rise, fall):
+    """An output pin with one clk-to-output arc; rise and fall are the values on AXIS."""
+    tables = []
+    for table, values in (("cell_rise", rise), ("rise_transition", TRANSITION),
+                          ("cell_fall", fall), ("fall_transition", TRANSITION)):
+        tables.append(f"""        {table}(template_1) {{
+          index_1({AXIS});
+          values({values});
+        }}
+""")
+    return f"""    pin("{name}") {{
+      direction : output;
+      capacitance : {load};
+      timing() {{
+        related_pin : "clk";
+        timing_type : rising_edge;
+{"".join(tables)}      }}
+    }}
+"""
+
+
+LIB_TEXT = """library (part_slow) {
   time_unit                      : "1ps";
   cell ("part") {
     pin("clk") {
@@ -40,57 +65,13 @@ LIB = """library (part_slow) {
         }
       }
     }
-    pin("q1") {
-      direction : output;
-      capacitance : 2.0000;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("1.00000,  3.00000,  9.00000");
-          values("100.00000,110.00000,140.00000");
-        }
-        rise_transition(template_1) {
-          index_1("1.00000,  3.00000,  9.00000");
-          values("10.00000,20.00000,50.00000");
-        }
-        cell_fall(template_1) {
-          index_1("1.00000,  3.00000,  9.00000");
-          values("200.00000,220.00000,280.00000");
-        }
-        fall_transition(template_1) {
-          index_1("1.00000,  3.00000,  9.00000");
-          values("10.00000,20.00000,50.00000");
-        }
-      }
-    }
-    pin("q2") {
-      direction : output;
-      capacitance : 0.5000;
-      timing() {
-        related_pin : "clk";
-        timing_type : rising_edge;
-        cell_rise(template_1) {
-          index_1("1.00000,  3.00000,  9.00000");
-          values("100.00000,110.00000,140.00000");
-        }
-        rise_transition(template_1) {
-          index_1("1.00000,  3.00000,  9.00000");
-          values("10.00000,20.00000,50.00000");
-        }
-        cell_fall(template_1) {
-          index_1("1.00000,  3.00000,  9.00000");
-          values("100.00000,110.00000,140.00000");
-        }
-        fall_transition(template_1) {
-          index_1("1.00000,  3.00000,  9.00000");
-          values("10.00000,20.00000,50.00000");
-        }
-      }
-    }
-  }
+{q1}{q2}  }
 }
 """
+LIB = LIB_TEXT.replace("{q1}", output_pin("q1", "2.0000", '"100.00000,110.00000,140.00000"',
+                                          '"200.00000,220.00000,280.00000"'))
+LIB = LIB.replace("{q2}", output_pin("q2", "0.5000", '"100.00000,110.00000,140.00000"',
+                                     '"100.00000,110.00000,140.00000"'))
 
 # q1 at 2.0 fF: rise 105, fall 210. q2 at 0.5 fF: 97.5 both.
 ROWS = """# pin edge latest earliest (ps)
