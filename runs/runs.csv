@@ -73,6 +73,6 @@ ci_93beefd,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,93beefd,".ci/run on a clean worktree 
 top_route_5,top,route,-49.7,-1778.7,-7.3,0,0,n/a,e8a5c56,"detailed route of the top_grt_4 build at 14 threads in 2 h 12 min: 0 markers, 0 antenna; stage report on extracted parasitics with the views of mapbank_route_5; see runs/top_route_5.rst"
 top_eco_7,top,eco,-8.3,-141.6,-12.8,0,0,8298.6,9c6d619,"ECO on the views of views_early_2 (no port load, early copies for min delays): 118 slew buffers, 106 setup resizes, 67 hold buffers (worst -22.3 ps on lkr_entry paths before); every net routed again from its guide, 0 markers, 2 h 7 min; hold -12.8 ps at FF on 3 scan paths; see runs/top_route_5.rst"
 top_finish_3,top,finish,0.3,0.0,-12.8,n/a,0,n/a,9c6d619,"finish of top_eco_7: 108 setup, 65 slew and 10 hold swaps; setup +0.3 ps at SS; hold -12.8 ps at FF on 3 scan paths QN straight to SI; GDS; picture runs/top_finish_3.png; see runs/top_route_5.rst"
-checks_6,both,checks,-11.06,-151.67,-12.85,n/a,n/a,n/a,7d9cc51,"flat timing on top_eco_7 and mapbank_route_5, extracted, clocks propagated: partition outputs meet hold (+14.25 ps at SS); func SS setup -11.06 ps (52) and hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39 (3 scan paths, 36 partition inputs, worst -6.9 ps); shift met; project 10 of 42; see runs/top_route_5.rst section 6"
+checks_6,both,checks,-11.06,-151.67,-12.85,n/a,n/a,n/a,7d9cc51,"flat timing on top_eco_7 and mapbank_route_5, extracted, clocks propagated: partition outputs meet hold (+14.25 ps at SS); func SS setup -11.06 ps (52) and hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39 (3 scan paths, 36 partition inputs, worst -6.9 ps); shift met; project 10 of 42; scan 17 of 17 chains; see runs/top_route_5.rst section 6"
 probe_in41,sdm_mapbank,probe,n/a,n/a,n/a,n/a,n/a,n/a,9c6d619,"partition alone at FF: derates add 11.9 ps to the hold requirement of dsp_cell[41] (capture clock 190.03 to 199.53 ps, path from the pin 47.41 to 45.03 ps), which the views leave out; see runs/top_route_5.rst section 6"
 signoff_top_6,top,signoff,0.25,n/a,-12.8,n/a,n/a,n/a,7d9cc51,"signoff --only parasitics,slack,electrical on top_finish_3 (no sign-off): setup met everywhere; hold fails on 3 scan paths (-7.95 SS, -12.8 FF) in both modes; slew 4 pins at SS, worst 354.0 ps; see runs/top_route_5.rst section 7"

@@ -144,12 +144,15 @@ shift FF     +6376.05                        +4.40
 - Project targets: 10 of 42 met. Boundary clocks 71.9 ps at SS and 53.3 ps
   at FF in func, against 47 ps (FAIL); port budgets FAIL in func as before.
 - check-clock-slew: nothing to check (no clock slew limit in the SDCs).
+- scan-sim-top on the ECO database's netlist and the partition's: 17 of
+  17 chains shift.
 
 Tool lines::
 
     FLAT TIMING REPORTED (negative slack; FLAT_TIMING_STRICT=1 makes it fail)
     PROJECT CHECK FAILED: 10 of 42 targets met
     CLOCK SLEW PASSED: nothing to check
+    scan simulation PASSED: 17 of 17 chains
 
 7. Sign-off slack and electrical (signoff_top_6)
 ================================================
