@@ -76,3 +76,4 @@ top_finish_3,top,finish,0.3,0.0,-12.8,n/a,0,n/a,9c6d619,"finish of top_eco_7: 10
 checks_6,both,checks,-11.06,-151.67,-12.85,n/a,n/a,n/a,7d9cc51,"flat timing on top_eco_7 and mapbank_route_5, extracted, clocks propagated: partition outputs meet hold (+14.25 ps at SS); func SS setup -11.06 ps (52) and hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39 (3 scan paths, 36 partition inputs, worst -6.9 ps); shift met; project 10 of 42; scan 17 of 17 chains; see runs/top_route_5.rst section 6"
 probe_in41,sdm_mapbank,probe,n/a,n/a,n/a,n/a,n/a,n/a,9c6d619,"partition alone at FF: derates add 11.9 ps to the hold requirement of dsp_cell[41] (capture clock 190.03 to 199.53 ps, path from the pin 47.41 to 45.03 ps), which the views leave out; see runs/top_route_5.rst section 6"
 signoff_top_6,top,signoff,0.25,n/a,-12.8,n/a,n/a,n/a,7d9cc51,"signoff --only parasitics,slack,electrical on top_finish_3 (no sign-off): setup met everywhere; hold fails on 3 scan paths (-7.95 SS, -12.8 FF) in both modes; slew 4 pins at SS, worst 354.0 ps; see runs/top_route_5.rst section 7"
+checks_7,both,checks,-3.23,n/a,-12.85,n/a,n/a,n/a,7d9cc51,"flat timing on top_finish_3 and mapbank_route_5: func SS setup -3.23 ps on 2 llr_ready input paths, hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39; shift met; project 10 of 42; see runs/top_route_5.rst section 6"

@@ -154,6 +154,22 @@ Tool lines::
     CLOCK SLEW PASSED: nothing to check
     scan simulation PASSED: 17 of 17 chains
 
+Run checks_7 repeated check-flat-timing and check-project on the finish
+stage (top_finish_3), same commit and partition:
+
+===========  ==============================  ===============================
+Session      Setup (ps, failing)             Hold (ps, failing)
+===========  ==============================  ===============================
+func SS      -3.23 (2)                       -7.95 (3)
+func FF      +118.81                         -12.85 (39)
+shift SS     +5949.19                        +14.25
+shift FF     +6393.06                        +4.40
+===========  ==============================  ===============================
+
+The two setup misses run from the input ``llr_ready`` into the output
+skid (``in_ready`` -3.23 ps, ``llr_valid`` -3.06 ps). The hold misses are
+those of the ECO database. Project targets: 10 of 42, as above.
+
 7. Sign-off slack and electrical (signoff_top_6)
 ================================================
 
@@ -186,5 +202,5 @@ in func; the difference between the two has not been looked into.
 - A further ECO round for the three scan paths and the 36 partition
   inputs; before it, the views' setup and hold constraints at the inputs
   should take in the derates (section 6).
-- Flat timing on the finish stage, and the full sign-off run on it.
+- The full sign-off run on the finish stage.
 - The slew items: a repair after the ECO's route, on its own wires.

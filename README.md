@@ -121,9 +121,10 @@ Open:
     are written with derates set aside, and on `dsp_cell[41]` at FF the
     derates add 11.9 ps to the hold requirement (probe probe_in41,
     section 6 of runs/top_route_5.rst);
-  * flat setup at SS on the ECO database (-11.1 ps), which the finish
-    stage's swaps mend in the flow; flat timing has not run on the finish
-    stage, and neither has the full sign-off run.
+  * flat setup at SS on the finish stage: -3.2 ps on 2 paths from the
+    input `llr_ready` into the output skid (run checks_7; -11.1 ps over 52
+    on the ECO database, run checks_6). The full sign-off run has not been
+    made on it.
 * The sign-off command times the top by the views as given, so its hold
   slack leaves out the early copies; the flat check is the only measure of
   the partitions' earliest paths at the top. The views are written with a
