@@ -54,7 +54,7 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Top clock tree balanced to the partitions' register mean, global route | closed at SS and FF | on top_finish_2's placement: setup +2.1 ps at SS, hold +3.7 ps at FF, no overflow; partitions' registers 31 ps before the top's at SS and 4.5 ps after at FF, against 103 and 39 ps before with the view's latest register | top_grt_4 (e8a5c56) |
 | Flat timing, routed levels | setup and hold met at SS and FF in both modes | with each partition's half of a boundary net joined to the top's: setup met (+0.2 ps at SS func); hold -36.3 ps at SS (297 endpoints) and -14.1 ps at FF (97) in func, at the pilot_data inputs and the partitions' outputs into the lane stations; project targets 9 of 42 met (port budgets, boundary clocks up to 99.7 ps from the mean) | checks_4 (9a7c27d, on top_finish_2 and mapbank_route_5) |
 | Top rebuilt on the balanced tree: route, ECO, finish | clean, closed at SS and FF | route 0 markers (2 h 12 min); ECO on the views of views_early_2 with every net routed again, 0 markers, 67 hold buffers for the partitions' outputs; finish: setup +0.3 ps at SS, hold -12.8 ps at FF on 3 scan paths inside the top with no cell between the flops; GDS | top_route_5 (e8a5c56), top_eco_7 and top_finish_3 (9c6d619) |
-| Flat timing on the rebuilt top | setup and hold met at SS and FF in both modes | on the ECO database: the partitions' outputs meet hold (+14.25 ps at SS, was -15.5); func SS setup -11.1 ps (52, top paths that the finish stage's swaps mend in the flow), hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39 (the 3 scan paths and 36 partition inputs, worst -6.9 ps); shift met; project targets 10 of 42 | checks_6 (7d9cc51, on top_eco_7 and mapbank_route_5) |
+| Flat timing on the rebuilt top | setup and hold met at SS and FF in both modes | on the ECO database: the partitions' outputs meet hold (+14.25 ps at SS, was -15.5); func SS setup -11.1 ps (52, top paths that the finish stage's swaps mend in the flow), hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39 (the 3 scan paths and 36 partition inputs, worst -6.9 ps); shift met; project targets 10 of 42. On the finish stage: func SS setup -3.2 ps on 2 paths from the input llr_ready, hold as on the ECO database | checks_6 (7d9cc51, on top_eco_7 and mapbank_route_5), checks_7 (7d9cc51, on top_finish_3) |
 | Top sign-off on the rebuilt top, slack and electrical only | SIGNOFF PASS | no sign-off (`--only parasitics,slack,electrical`): setup met at every corner in both modes (+0.25 ps at SS); hold fails on the 3 scan paths (-7.95 ps at SS, -12.8 ps at FF); slew 4 pins at SS, worst 354.0 ps; all on rows of tb/pending | signoff_top_6 (7d9cc51, on top_finish_3) |
 | Top sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN on the committed finish stage: 28 checks pass (slack, drc on the deck's sample, LVS, ir, equiv, rtl, macros, clocks, crossings, gatesim, routing among them); electrical is open on the 6 slew items of tb/pending (worst 336.8 ps at SS against 320) | signoff_top_5 (8bf781a, on top_finish_2) |
 | Static IR drop, top | 2.5% | 1.02% VDD and 0.98% VSS, with the grid of commit 33ee855 (sources at 1,014 and 975 bump points) | signoff_top_5 (8bf781a, on top_finish_2) |
