@@ -119,15 +119,19 @@ $(MAPBANK_BUILD)/final.gds: $(MAPBANK_BUILD)/final.odb
 	$(MAPBANK_ORFS) RESULTS_DIR=$(MAPBANK_BUILD)/gds do-klayout_tech do-klayout do-gds-merged
 	cp $(MAPBANK_BUILD)/gds/6_1_merged.gds $@
 
-# Each corner's views come from a session of its own. Each view gets an early
-# copy, with its clk-to-output arcs at the earliest arrivals, for the top's
-# min delays.
-mapbank_early       = $(PYTHON) flow/mapbank/early_view.py --lib $(MAPBANK_BUILD)/views/sdm_mapbank_$(1).lib \
-                      --rows $(MAPBANK_BUILD)/views/sdm_mapbank_$(1).early \
-                      --out $(MAPBANK_BUILD)/views/sdm_mapbank_$(1)_early.lib || { rm -f $@; exit 1; }
+# Each corner's views come from a session of its own. The model's input
+# checks take the SDC's derates, and each view gets an early copy, with its
+# clk-to-output arcs at the earliest arrivals, for the top's min delays.
+mapbank_view        = $(MAPBANK_BUILD)/views/sdm_mapbank_$(1)
+mapbank_early       = $(PYTHON) flow/mapbank/derate_checks.py --lib $(call mapbank_view,$(1))_nominal.lib \
+                      --rows $(call mapbank_view,$(1)).checks --out $(call mapbank_view,$(1)).lib \
+                      && $(PYTHON) flow/mapbank/early_view.py --lib $(call mapbank_view,$(1)).lib \
+                      --rows $(call mapbank_view,$(1)).early \
+                      --out $(call mapbank_view,$(1))_early.lib || { rm -f $@; exit 1; }
 
 $(MAPBANK_BUILD)/views/sdm_mapbank_fast.lib: $(MAPBANK_BUILD)/final.odb flow/mapbank/views.tcl \
-                                             flow/mapbank/early_view.py $(MAPBANK_COMMON)
+                                             flow/mapbank/derate_checks.py flow/mapbank/early_view.py \
+                                             $(MAPBANK_COMMON)
 	$(call mapbank_stage,flow/mapbank/views.tcl,10_views_slow,VIEW_CORNER=slow)
 	$(call mapbank_early,slow)
 	$(call mapbank_stage,flow/mapbank/views.tcl,10_views_typical,VIEW_CORNER=typical)
@@ -136,8 +140,9 @@ $(MAPBANK_BUILD)/views/sdm_mapbank_fast.lib: $(MAPBANK_BUILD)/final.odb flow/map
 	$(call mapbank_early,fast)
 
 .PHONY: test-early-view
-test-early-view:  ## sdm_mapbank: the early view's generator fails on doctored inputs
+test-early-view:  ## sdm_mapbank: the early view's and derated checks' generators fail on doctored inputs
 	$(PYTHON) tests/flow/test_early_view.py
+	$(PYTHON) tests/flow/test_derate_checks.py
 
 .PHONY: test-check-floorplan-mapbank
 test-check-floorplan-mapbank:  ## sdm_mapbank: the floorplan check fails on doctored copies
