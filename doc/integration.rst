@@ -28,8 +28,10 @@ SPEF                   extracted by the sign-off run           run signoff_top_5
 
 A timing view gives each output one clk-to-output arc, from the latest
 arrival at the pin. The early copy moves those arcs to the earliest arrival,
-and is read with ``read_liberty -min`` for the same corner (specification,
-section 12.4).
+and is read with ``read_liberty -min`` for the same corner. The inputs'
+setup and hold checks include the partition's own derates, so the
+integrator's derates apply only to the paths outside the partition
+(specification, section 12.4).
 
 2. Clocks and resets
 ====================

@@ -730,6 +730,14 @@ partition of run mapbank_route_5 the arcs move by 15.0 to 36.6 ps at SS and
 by the views as given, so its hold slack at the top leaves this out; the
 flat timing check covers it.
 
+The model is timed without the SDC's derates, so each input's setup and hold
+check would leave out the derated clock and data paths inside the
+partition. The views stage times every input twice from the ideal clock
+edge, with and without the derates, and raises the input's checks by the
+difference. On the partition of run mapbank_route_5 the hold checks rise by
+18.1 to 28.4 ps at SS and 11.3 to 16.3 ps at FF, and the setup checks by
+13.2 to 27.8 ps at SS and 7.9 to 15.9 ps at FF (run views_derate_1).
+
 The views are written from the partition's SDC without its port driver and
 without its 5 fF output load. A load that has been read stays in the
 parasitics that the timing engine reduces for each driver, so the view would

@@ -61,7 +61,7 @@ top_stage           = { $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_
                       ! grep -E "STA-[0-9]+\] [a-z ]+ '.*' not found|^Error|\[ERROR" \
                         $(TOP_BUILD)/logs/$(2).log ; } || { rm -f $@ ; exit 1 ; }
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-final
 .PHONY: top-pictures check-floorplan-top test-check-floorplan-top test-stage-checks-top clean-top
 .PHONY: top-stamps
 
@@ -80,6 +80,8 @@ top-grt: $(TOP_BUILD)/6_grt.odb  ## sdm_top: global route and repair on its para
 top-route: $(TOP_BUILD)/7_route.odb  ## sdm_top: detailed route and antenna check
 
 top-eco: $(TOP_BUILD)/8_eco.odb  ## sdm_top: timing ECO on the routed database
+
+top-fix: $(TOP_BUILD)/9_fix.odb  ## sdm_top: hold and slew repair on the ECO's wires
 
 top-final: $(TOP_BUILD)/final.gds  ## sdm_top: filler, final database, IR drop estimate and GDS
 
@@ -152,11 +154,15 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_BUILD)/5_cts.odb flow/top/global_route.tcl $(TOP_R
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_grt.odb flow/top/detail_route.tcl $(TOP_ROUTE_COMMON)
 	$(call top_stage,flow/top/detail_route.tcl,7_route)
 
-$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/output_branch.tcl $(TOP_ROUTE_COMMON)
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/7_route.odb flow/top/eco.tcl flow/top/output_branch.tcl \
+                        flow/top/reroute.tcl $(TOP_ROUTE_COMMON)
 	$(call top_stage,flow/top/eco.tcl,8_eco)
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/8_eco.odb flow/top/finish.tcl flow/common/vt_swap.tcl $(TOP_ROUTE_COMMON)
-	$(call top_stage,flow/top/finish.tcl,9_finish)
+$(TOP_BUILD)/9_fix.odb: $(TOP_BUILD)/8_eco.odb flow/top/fix.tcl flow/top/reroute.tcl $(TOP_ROUTE_COMMON)
+	$(call top_stage,flow/top/fix.tcl,9_fix)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_fix.odb flow/top/finish.tcl flow/common/vt_swap.tcl $(TOP_ROUTE_COMMON)
+	$(call top_stage,flow/top/finish.tcl,10_finish)
 
 # The stock merge reads results/6_final.def, which the finish stage writes,
 # with a layer file whose LEF paths count from that folder.

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/tree_route.tcl
 source [file dirname [info script]]/output_branch.tcl
+source [file dirname [info script]]/reroute.tcl
 
 set ::clock_tree_built 1
 open_stage 7_route
@@ -16,19 +17,6 @@ stage_report 8_eco_before
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Path objects from find_timing_paths are only valid until the netlist
-# changes or timing is updated, so the endpoints are collected first. Run
-# eco_test_1 stopped with a segmentation fault in get_property on a path
-# after slack had been read inside the loop over the paths.
-proc failing_endpoints {scene delay count} {
-    set pins {}
-    foreach path [find_timing_paths -scenes $scene -path_delay $delay \
-                      -group_path_count $count -slack_max 0.0] {
-        lappend pins [get_property $path endpoint]
-    }
-    return $pins
-}
-
 # A clock gate is clocked ahead of its registers, so a late enable such as
 # llr_ready's at the output stage meets its 57 ps setup time with little
 # room. Gates whose enable check fails take the SLVT flavour of the same
@@ -48,14 +36,7 @@ foreach pin [failing_endpoints slow max 1000] {
 }
 puts "eco: $swapped clock gates swapped to SLVT"
 
-# Every cell as routed, so that the nets of new, resized or moved cells can
-# be found afterwards.
-
-set routed [dict create]
-foreach inst [$block getInsts] {
-    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
-}
-
+set places [cell_places $block]
 global_route -start_incremental
 
 # A clock tree stage that did not yet give the output stage's gates one
@@ -104,41 +85,8 @@ for {set round 0} {$round < 3} {incr round} {
     puts "eco: [llength $pins] hold buffers at endpoint pins"
 }
 
-# Only new and resized cells may move, so the rest of the routing stands.
-# They keep the one-site padding of the earlier stages. Run top_eco_4
-# legalized them without it and stopped in its third route pass on a scan
-# flop's SE pin that had no access point (DRT-1231); run top_eco_5 had the
-# padding and stopped the same way on another SE pin, so the padding is not
-# the cure.
-set_placement_padding -global -left 1 -right 1
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend unchanged $inst
-    }
-}
-detailed_placement -max_displacement $legal_reach
-foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-}
-
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed $name] &&
-        [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
+legalize_new_cells $block $places
+set touched [changed_nets $block $places]
 foreach net $moved_nets {
     dict set touched [$net getName] $net
 }
@@ -148,12 +96,7 @@ puts "eco: [dict size $touched] nets to route again"
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+destroy_wires [dict values $touched]
 route_with_overflow eco {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $reports/8_eco_congestion.rpt
@@ -164,27 +107,7 @@ route_with_overflow eco {
 # point (DRT-1231).
 write_db $::env(TOP_BUILD)/8_eco_repaired.odb
 
-# The detailed router is given every signal net from its guide, as in the
-# route stage, and no wire of the route stage. With the untouched nets'
-# wires kept, runs top_eco_4 and top_eco_5 stopped in their third pass on a
-# scan flop's SE pin with no access point (DRT-1231), while the route stage
-# on the same placement, from guides alone, ended with no marker. The
-# router took every net again in those runs as well (33 minutes for the
-# first pass, against 34 in the route stage), so this costs no extra time.
-# The guides of the untouched nets are the route stage's; the touched nets
-# have new ones from the incremental global route above.
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "eco: wires of $destroyed signal nets destroyed before detailed route"
+destroy_signal_wires $block
 if {[dict size $touched]} {
     detailed_route -output_drc $reports/8_eco_drc.rpt -output_maze $reports/8_eco_maze.log \
         -verbose 1

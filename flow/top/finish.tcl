@@ -5,14 +5,14 @@
 source [file dirname [info script]]/tree_route.tcl
 
 set ::clock_tree_built 1
-open_stage 8_eco
+open_stage 9_fix
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Threshold swap
 # ----------------------------------------------------------------------------
-# The ECO's detailed route takes every net again, so its repair, made on the
-# route stage's wires, can leave setup short: run top_eco_6 missed by
+# The ECO stages' detailed routes take every net again, so their repair, made
+# on the wires before, can leave setup short: run top_eco_6 missed by
 # 17.1 ps at SS over 48 endpoints, the worst in the smoother. The cells on
 # those paths take the SLVT flavour of their footprint on the ECO's
 # extracted parasitics, as in the partition's finish stage (run
@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 # and cells on hold paths at FF near zero a slower flavour, for the misses
 # that sign-off's own extraction found after that run (signoff_top_3).
 
-read_routed 8_eco
+read_routed 9_fix
 source [file dirname [file dirname [file normalize [info script]]]]/common/vt_swap.tcl
 swap_setup_paths 4
 swap_slew_drivers 300 3

@@ -1,0 +1,98 @@
+# ============================================================================
+# fix.tcl : hold and slew repair on the ECO's own wires
+# ============================================================================
+
+source [file dirname [info script]]/tree_route.tcl
+source [file dirname [info script]]/reroute.tcl
+
+set ::clock_tree_built 1
+open_stage 8_eco
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+read_routed 8_eco
+stage_report 9_fix_before
+
+set places [cell_places $block]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Slew and load
+# ----------------------------------------------------------------------------
+# The ECO repairs slew on the route stage's wires and then routes every net
+# again, so a few long spine wires came out over the limit (354.0 ps against
+# 320 ps at feed_pwdata_2023123/A, run signoff_top_6). Here the repair sees
+# the wires that the ECO laid.
+
+repair_design -slew_margin 20 -cap_margin 10
+
+# ----------------------------------------------------------------------------
+# Hold at endpoint pins
+# ----------------------------------------------------------------------------
+# Two kinds of endpoint missed hold at FF after the ECO:
+#   - scan inputs fed straight from a flop's QN in another lane station, with
+#     about 41 ps of clock skew between the stations (-12.8 ps);
+#   - partition inputs, once the views carry the derates in their hold
+#     checks (-6.9 ps in flat timing on the dsp_cell inputs).
+# Each gets a buffer at its own pin, so that no other load of its net is
+# delayed, as long as its setup slack can pay for it. The margin covers part
+# of the difference between the flow's and flat timing.
+
+set hold_margin 2.0
+set partition_inputs [get_pins -quiet -of_objects [get_cells -filter "ref_name == sdm_mapbank"] \
+                          -filter "direction == input"]
+for {set round 0} {$round < 3} {incr round} {
+    set pins {}
+    foreach pin [concat [all_registers -data_pins] $partition_inputs] {
+        if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 30.0} {
+            continue
+        }
+        lappend pins $pin
+    }
+    if {![llength $pins]} {
+        break
+    }
+    foreach pin $pins {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+            -buffer_name hold_pin -net_name hold_net
+    }
+    puts "fix: [llength $pins] hold buffers at endpoint pins"
+}
+
+legalize_new_cells $block $places
+set touched [changed_nets $block $places]
+puts "fix: [dict size $touched] nets to route again"
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+destroy_wires [dict values $touched]
+route_with_overflow fix {
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $reports/9_fix_congestion.rpt
+}
+write_db $::env(TOP_BUILD)/9_fix_repaired.odb
+
+destroy_signal_wires $block
+detailed_route -output_drc $reports/9_fix_drc.rpt -output_maze $reports/9_fix_maze.log -verbose 1
+
+# ----------------------------------------------------------------------------
+# Checks and report
+# ----------------------------------------------------------------------------
+
+global_connect
+check_placement -verbose -report_file_name $reports/9_fix_check_placement.rpt
+save_stage 9_fix
+check_supplies
+check_overflow
+check_drc $reports/9_fix_drc.rpt
+
+extract_routed 9_fix
+stage_report 9_fix
+clock_report 9_fix
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    > $reports/9_fix_paths.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 > $reports/9_fix_hold.rpt
+check_constraints
+exit

@@ -1,0 +1,109 @@
+# ============================================================================
+# reroute.tcl : placement and wires around a routed ECO
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Failing endpoints
+# ----------------------------------------------------------------------------
+# Path objects from find_timing_paths are only valid until the netlist
+# changes or timing is updated, so the endpoints are collected first. Run
+# eco_test_1 stopped with a segmentation fault in get_property on a path
+# after slack had been read inside the loop over the paths.
+proc failing_endpoints {scene delay count} {
+    set pins {}
+    foreach path [find_timing_paths -scenes $scene -path_delay $delay \
+                      -group_path_count $count -slack_max 0.0] {
+        lappend pins [get_property $path endpoint]
+    }
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Every cell as routed, so that new, resized or moved cells can be found.
+proc cell_places {block} {
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+    }
+    return $places
+}
+
+# Only new and resized cells may move, so the rest of the routing stands.
+# They keep the one-site padding of the earlier stages. Run top_eco_4
+# legalized them without it and stopped in its third route pass on a scan
+# flop's SE pin that had no access point (DRT-1231); run top_eco_5 had the
+# padding and stopped the same way on another SE pin, so the padding is not
+# the cure.
+proc legalize_new_cells {block places} {
+    set_placement_padding -global -left 1 -right 1
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
+        }
+    }
+    detailed_placement -max_displacement $::legal_reach
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets of every cell that is new, resized or moved.
+proc changed_nets {block places} {
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] &&
+            [dict get $places $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    return $touched
+}
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+proc destroy_wires {nets} {
+    set destroyed 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
+# The detailed router is given every signal net from its guide, as in the
+# route stage, and no wire of the route stage. With the untouched nets'
+# wires kept, runs top_eco_4 and top_eco_5 stopped in their third pass on a
+# scan flop's SE pin with no access point (DRT-1231), while the route stage
+# on the same placement, from guides alone, ended with no marker. The
+# router took every net again in those runs as well (33 minutes for the
+# first pass, against 34 in the route stage), so this costs no extra time.
+# The guides of the untouched nets are the route stage's; the touched nets
+# have new ones from the incremental global route.
+proc destroy_signal_wires {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    set destroyed [destroy_wires $nets]
+    puts "eco: wires of $destroyed signal nets destroyed before detailed route"
+}
