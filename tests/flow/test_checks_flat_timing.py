@@ -77,7 +77,7 @@ def report(run, views, strict):
 
 
 def session(args, scratch, name, part_netlist, sdc):
-    """One flat session that must stop before any timing, on a bad netlist or SDC."""
+    """One flat session that must stop before its slack, on a bad netlist or SDC."""
     out = scratch / name
     out.mkdir(parents=True, exist_ok=True)
     env = dict(os.environ, CHECK_CORNER="slow", CHECK_MODE="func", CHECK_CLOCKS="ideal", CHECK_OUT=str(out),
@@ -133,16 +133,21 @@ def main():
             failed += 1
             print(f"FAIL  {name} was not caught (exit {code}):\n{output}")
 
-    # The session itself, on a netlist without the partition and on an SDC
-    # that names a port the design lacks
+    # The session itself, on a netlist without the partition, on an SDC that
+    # names a port the design lacks, and in func with scan_en held at 1, which
+    # stops the clock at every gate
     empty = scratch / "empty.v"
     empty.write_text("module unused (input a);\nendmodule\n")
     bad_sdc = scratch / "bad.sdc"
     bad_sdc.write_text(Path(args.sdc).read_text() + "\nset_false_path -from [get_ports no_such_port]\n")
+    held_sdc = scratch / "held.sdc"
+    held_sdc.write_text(Path(args.sdc).read_text() + "\nset_case_analysis 1 [get_ports scan_en]\n")
     for name, netlist, sdc, expected in (
             ("partition netlist missing", empty, Path(args.sdc), "link_design"),
             ("constraint matching nothing", Path(args.part_views) / "netlist.v", bad_sdc,
-             "constraint matches nothing")):
+             "constraint matches nothing"),
+            ("clock gates held open by scan_en", Path(args.part_views) / "netlist.v", held_sdc,
+             "registers have no rising clock arrival")):
         code, output, summary = session(args, scratch, re.sub(r"\W+", "_", name), netlist, sdc)
         if code != 0 and not summary and expected in output:
             passed += 1
