@@ -63,27 +63,8 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
-# Repair can leave a few hold endpoints (RSZ-0064) where the buffer it would
-# put at the driver costs another endpoint its setup. Those get a buffer at
-# their own pin, as long as the pin's setup slack can pay for it. The pins
-# are read from the registers, with no path objects held across the edits.
-for {set round 0} {$round < 3} {incr round} {
-    set pins {}
-    foreach pin [all_registers -data_pins] {
-        if {[get_property $pin slack_min] >= 0.0 || [get_property $pin slack_max] < 30.0} {
-            continue
-        }
-        lappend pins $pin
-    }
-    if {![llength $pins]} {
-        break
-    }
-    foreach pin $pins {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-            -buffer_name hold_pin -net_name hold_net
-    }
-    puts "eco: [llength $pins] hold buffers at endpoint pins"
-}
+# Hold endpoints that repair left, from the registers
+buffer_hold_pins [all_registers -data_pins] 0.0 eco
 
 legalize_new_cells $block $places
 set touched [changed_nets $block $places]

@@ -38,26 +38,9 @@ repair_design -slew_margin 20 -cap_margin 10
 # delayed, as long as its setup slack can pay for it. The margin covers part
 # of the difference between the flow's and flat timing.
 
-set hold_margin 2.0
 set partition_inputs [get_pins -quiet -of_objects [get_cells -filter "ref_name == sdm_mapbank"] \
                           -filter "direction == input"]
-for {set round 0} {$round < 3} {incr round} {
-    set pins {}
-    foreach pin [concat [all_registers -data_pins] $partition_inputs] {
-        if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 30.0} {
-            continue
-        }
-        lappend pins $pin
-    }
-    if {![llength $pins]} {
-        break
-    }
-    foreach pin $pins {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-            -buffer_name hold_pin -net_name hold_net
-    }
-    puts "fix: [llength $pins] hold buffers at endpoint pins"
-}
+buffer_hold_pins [concat [all_registers -data_pins] $partition_inputs] 2.0 fix
 
 legalize_new_cells $block $places
 set touched [changed_nets $block $places]

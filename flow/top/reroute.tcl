@@ -18,6 +18,30 @@ proc failing_endpoints {scene delay count} {
     return $pins
 }
 
+# Repair can leave a few hold endpoints (RSZ-0064) where the buffer it would
+# put at the driver costs another endpoint its setup. Those get a buffer at
+# their own pin, as long as the pin's setup slack can pay for it, in up to
+# three rounds. No path object is held across the edits.
+proc buffer_hold_pins {pins margin stage} {
+    for {set round 0} {$round < 3} {incr round} {
+        set failing {}
+        foreach pin $pins {
+            if {[get_property $pin slack_min] >= $margin || [get_property $pin slack_max] < 30.0} {
+                continue
+            }
+            lappend failing $pin
+        }
+        if {![llength $failing]} {
+            break
+        }
+        foreach pin $failing {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+                -buffer_name hold_pin -net_name hold_net
+        }
+        puts "$stage: [llength $failing] hold buffers at endpoint pins"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
