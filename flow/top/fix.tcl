@@ -19,12 +19,20 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 # Slew and load
 # ----------------------------------------------------------------------------
-# The ECO repairs slew on the route stage's wires and then routes every net
-# again, so a few long spine wires came out over the limit (354.0 ps against
-# 320 ps at feed_pwdata_2023123/A, run signoff_top_6). Here the repair sees
-# the wires that the ECO laid.
+# The Liberty files limit slew only at the drivers' outputs, while sign-off
+# holds every pin to 320 ps. A long wire's far end was therefore never seen:
+# feed_pwdata_2023123/A read 354.0 ps at SS behind a BUFx16f after this
+# repair as well as before it (runs signoff_top_6 and signoff_top_7). The
+# limit is set on the design so that repair sees every pin.
 
+set_max_transition [expr {320e-12 / [sta::unit_scale time]}] [current_design]
 repair_design -slew_margin 20 -cap_margin 10
+
+# The route below costs setup again (from -8.3 to -11.0 ps in run
+# top_fix_1), and the finish stage's swaps left two smoother paths whose
+# cells were all SLVT already at -1.7 ps, so setup is repaired with a margin.
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # ----------------------------------------------------------------------------
 # Hold at endpoint pins
