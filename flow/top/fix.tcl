@@ -43,12 +43,17 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 #   - partition inputs, once the views carry the derates in their hold
 #     checks (-6.9 ps in flat timing on the dsp_cell inputs).
 # Each gets a buffer at its own pin, so that no other load of its net is
-# delayed, as long as its setup slack can pay for it. The margin covers part
-# of the difference between the flow's and flat timing.
+# delayed, as long as its setup slack can pay for it. On the layout of run
+# top_finish_4, flat timing read lke_entry[7] into u_part0 at -3.2 ps at FF
+# where the flow read at least +1.6 ps (run checks_8). The views drive the
+# partition's clk port with a step, which is the likely cause but was not
+# measured on these inputs. The partition inputs keep 8 ps of margin, the
+# registers 2 ps.
 
 set partition_inputs [get_pins -quiet -of_objects [get_cells -filter "ref_name == sdm_mapbank"] \
                           -filter "direction == input"]
-buffer_hold_pins [concat [all_registers -data_pins] $partition_inputs] 2.0 fix
+buffer_hold_pins [all_registers -data_pins] 2.0 fix
+buffer_hold_pins $partition_inputs 8.0 fix
 
 legalize_new_cells $block $places
 set touched [changed_nets $block $places]
