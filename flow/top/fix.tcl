@@ -46,9 +46,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # delayed, as long as its setup slack can pay for it. On the layout of run
 # top_finish_4, flat timing read lke_entry[7] into u_part0 at -3.2 ps at FF
 # where the flow read at least +1.6 ps (run checks_8). The views drive the
-# partition's clk port with a step, which is the likely cause but was not
-# measured on these inputs. The partition inputs keep 8 ps of margin, the
-# registers 2 ps.
+# partition's clk port with a step: with 15 to 30 ps of slew there, these
+# inputs' hold checks rise by 3.7 to 6.1 ps at FF (probe clk_slew_1). The
+# partition inputs keep 8 ps of margin, the registers 2 ps.
 
 set partition_inputs [get_pins -quiet -of_objects [get_cells -filter "ref_name == sdm_mapbank"] \
                           -filter "direction == input"]
