@@ -20,10 +20,11 @@ RTL                    rtl/\*.sv                               available
 Constraints            flow/sdc/sdm_top.sdc, modes by          available
                        ``SIGNOFF_MODE``
 Partition abstract     LEF, Liberty per corner with an early   routed partition (run
-                       copy for min delays, netlist, SPEF      mapbank_route_5)
-Top GDS                routed and finished top                 run top_finish_2
-Scan-inserted netlist  netlist after scan stitch               routed (run top_finish_2)
-SPEF                   extracted by the sign-off run           run signoff_top_5
+                       copy for min delays, netlist, SPEF      mapbank_route_5, views
+                                                               views_derate_1)
+Top GDS                routed and finished top                 run top_finish_4
+Scan-inserted netlist  netlist after scan stitch               routed (run top_finish_4)
+SPEF                   extracted by the sign-off run           run signoff_top_7
 =====================  ======================================  ============================
 
 A timing view gives each output one clk-to-output arc, from the latest

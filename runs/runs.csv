@@ -77,3 +77,13 @@ checks_6,both,checks,-11.06,-151.67,-12.85,n/a,n/a,n/a,7d9cc51,"flat timing on t
 probe_in41,sdm_mapbank,probe,n/a,n/a,n/a,n/a,n/a,n/a,9c6d619,"partition alone at FF: derates add 11.9 ps to the hold requirement of dsp_cell[41] (capture clock 190.03 to 199.53 ps, path from the pin 47.41 to 45.03 ps), which the views leave out; see runs/top_route_5.rst section 6"
 signoff_top_6,top,signoff,0.25,n/a,-12.8,n/a,n/a,n/a,7d9cc51,"signoff --only parasitics,slack,electrical on top_finish_3 (no sign-off): setup met everywhere; hold fails on 3 scan paths (-7.95 SS, -12.8 FF) in both modes; slew 4 pins at SS, worst 354.0 ps; see runs/top_route_5.rst section 7"
 checks_7,both,checks,-3.23,n/a,-12.85,n/a,n/a,n/a,7d9cc51,"flat timing on top_finish_3 and mapbank_route_5: func SS setup -3.23 ps on 2 llr_ready input paths, hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39; shift met; project 10 of 42; see runs/top_route_5.rst section 6"
+views_derate_1,sdm_mapbank,views,n/a,n/a,n/a,n/a,n/a,n/a,54c9945,"views of mapbank_route_5 with derated input checks (slack with and without the SDC's derates from the ideal clock edge): hold checks raised 18.1 to 28.4 ps at SS, 13.8 to 20.6 at TT, 11.3 to 16.3 at FF; setup 13.2 to 27.8, 9.8 to 20.2, 7.9 to 15.9; dsp_cell[41] hold +11.8 ps at FF; early copies as views_early_2; see runs/top_fix_1.rst"
+shift_icg_1,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,e8b5978,"flat shift session at FF on top_finish_3 with the SDC's shift values: return_hit[6] SI has no path and its launch register no rising clock arrival; all 362 clock gates have SE at 1; see runs/top_fix_1.rst"
+shift_icg_2,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,e8b5978,"as shift_icg_1 with test_mode free: the launch register still has no rising clock arrival (SE is scan_en or test_mode); see runs/top_fix_1.rst"
+shift_icg_3,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,e8b5978,"as shift_icg_1 with scan_en and test_mode free: 0 of 77109 registers without a rising clock arrival; return_hit[6] SI hold -12.85 ps; see runs/top_fix_1.rst"
+shift_icg_4,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,e8b5978,"as shift_icg_1, counted: 10768 of 77109 registers without a rising clock arrival; see runs/top_fix_1.rst"
+top_fix_1,top,fix,-11.0,-163.7,1.6,0,0,8306.2,e8b5978,"fix stage on top_eco_7's database and extracted wires with the views of views_derate_1: 17 slew buffers in 49 nets, 73 and 2 hold buffers at endpoint pins (3 scan SI pins and partition inputs among them), 144 nets changed; every net routed again from its guide, 0 markers, 2 h 18 min at 14 threads; see runs/top_fix_1.rst"
+top_finish_4,top,finish,-1.7,-2.8,1.6,n/a,0,n/a,e8b5978,"finish of top_fix_1: 132 setup, 65 slew and 2 hold swaps; setup -1.7 ps at SS on 2 smoother paths whose cells are all SLVT; hold +1.6 ps at FF; GDS; picture runs/top_finish_4.png; see runs/top_fix_1.rst"
+checks_8,both,checks,-1.7,-2.8,-3.2,n/a,n/a,n/a,3a13e84,"flat timing on top_finish_4 and mapbank_route_5, shift sessions with scan_en and test_mode free and every register clocked: func SS setup -1.7 ps (2), hold +16.3 ps; func FF hold -3.2 ps over 20 (lke_entry into u_part0); shift as func; project 8 of 42; see runs/top_fix_1.rst"
+test_flat_1,both,test,n/a,n/a,n/a,n/a,n/a,n/a,3a13e84,"make test-checks-flat-timing on checks_7's run: 9 of 9 doctored inputs caught, among them a func session with scan_en held at 1 (registers without a rising clock arrival)"
+clk_slew_1,sdm_mapbank,probe,n/a,n/a,n/a,n/a,n/a,n/a,7caab40,"partition alone at FF in the views session's conditions (derates, inputs from the ideal edge): a transition of 15 ps on clk raises the hold requirement of lke_entry[7] by 3.7 ps and 30 ps by 6.1 ps (dsp_cell[41] the same), where the views use a step; see runs/top_fix_1.rst section 5"

@@ -48,7 +48,7 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Scan shift | every chain shifts | partition 2 of 2 chains of 4,214 flops; top 17 of 17 chains (16 of 4,795 or 4,796 flops entering the partitions from the scan_in ports, 244 at pclk), on the final netlists | checks_3 (f9e0499, on mapbank_route_5 and top_finish_1) |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.28% VDD and 0.26% VSS at TT, 30.1 mW, M5 straps at 2.7 um, fed by the top's M7 straps (commit 33ee855) | signoff_mapbank_3 (7a1ab8c, on mapbank_route_5) |
 | Top detailed route and GDS | clean | top on mapbank_route_5's views: route 0 markers after 8 passes (setup -46.4 ps, hold -9.2 ps); ECO with every net routed again from its guide, 0 markers after 8 passes (setup -17.1 ps over 48 endpoints, hold +4.5 ps); finish with threshold swaps: setup +0.2 ps at SS, hold +3.3 ps at FF; GDS | top_route_4 (e6fc57c), top_eco_6 (010b3c6), top_finish_1 (ded81e5) |
-| Top finish stage as committed | clean | setup, slew and hold swaps: setup +0.2 ps at SS, hold +4.5 ps at FF; sign-off slack 30 of 30 items (setup +0.2 ps, hold +3.0 ps); sign-off electrical still 6 slew items over (6 pins at SS, worst 336.8 ps against 320) | top_finish_2 (7254f8a), signoff_top_4 (7254f8a, slack and electrical only) |
+| Top finish stage, first layout | clean | setup, slew and hold swaps: setup +0.2 ps at SS, hold +4.5 ps at FF; sign-off slack 30 of 30 items (setup +0.2 ps, hold +3.0 ps); sign-off electrical still 6 slew items over (6 pins at SS, worst 336.8 ps against 320) | top_finish_2 (7254f8a), signoff_top_4 (7254f8a, slack and electrical only) |
 | Top global route congestion (review R8) | no overflow in the spine | no overflow (0 of 1154 x 1154 gcells over capacity) with M2 and M3 derated to 0.60 and 0.45; the crossbar at the centre is still the fullest area (runs/top_congestion.png) | top_grt_3 (e6fc57c) |
 | Top rebuilt on the final views, global route | closed at SS and FF | on mapbank_route_5's views: no overflow; hold met at FF (+9.3 ps); setup met at SS but for 3 paths from llr_ready: the output stage's clock gate enable -50.2 ps, llr_valid -15.7 ps, in_ready -1.6 ps | top_grt_3 (e6fc57c) |
 | Top clock tree balanced to the partitions' register mean, global route | closed at SS and FF | on top_finish_2's placement: setup +2.1 ps at SS, hold +3.7 ps at FF, no overflow; partitions' registers 31 ps before the top's at SS and 4.5 ps after at FF, against 103 and 39 ps before with the view's latest register | top_grt_4 (e8a5c56) |
@@ -57,6 +57,9 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Flat timing on the rebuilt top | setup and hold met at SS and FF in both modes | on the ECO database: the partitions' outputs meet hold (+14.25 ps at SS, was -15.5); func SS setup -11.1 ps (52, top paths that the finish stage's swaps mend in the flow), hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39 (the 3 scan paths and 36 partition inputs, worst -6.9 ps); shift met; project targets 10 of 42. On the finish stage: func SS setup -3.2 ps on 2 paths from the input llr_ready, hold as on the ECO database | checks_6 (7d9cc51, on top_eco_7 and mapbank_route_5), checks_7 (7d9cc51, on top_finish_3) |
 | Top sign-off on the rebuilt top, slack and electrical only | SIGNOFF PASS | no sign-off (`--only parasitics,slack,electrical`): setup met at every corner in both modes (+0.25 ps at SS); hold fails on the 3 scan paths (-7.95 ps at SS, -12.8 ps at FF); slew 4 pins at SS, worst 354.0 ps; all on rows of tb/pending | signoff_top_6 (7d9cc51, on top_finish_3) |
 | Top sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN on the committed finish stage: 28 checks pass (slack, drc on the deck's sample, LVS, ir, equiv, rtl, macros, clocks, crossings, gatesim, routing among them); electrical is open on the 6 slew items of tb/pending (worst 336.8 ps at SS against 320) | signoff_top_5 (8bf781a, on top_finish_2) |
+| Partition views with derated input checks | the partition's derates in its views | hold checks +18.1 to +28.4 ps at SS, +11.3 to +16.3 ps at FF; setup checks +13.2 to +27.8 ps at SS, +7.9 to +15.9 ps at FF | views_derate_1 (54c9945, on mapbank_route_5) |
+| Top fix stage and finish, committed layout | clean, closed at SS and FF | fix stage on the ECO's wires: 17 slew buffers in 49 nets, 75 hold buffers at endpoint pins, every net routed again, 0 markers (2 h 18 min), hold +1.6 ps at FF; finish: setup -1.7 ps at SS on 2 smoother paths, hold +1.6 ps at FF; GDS | top_fix_1 and top_finish_4 (e8b5978) |
+| Flat timing on the committed layout | setup and hold met at SS and FF in both modes | func SS setup -1.7 ps (2 smoother paths), hold +16.3 ps; func FF hold -3.2 ps over 20 (`lke_entry` into `u_part0`); shift, now timing every register, as func; project targets 8 of 42 (port budgets, boundary clocks 71.2 ps at SS and 52.9 ps at FF against 47) | checks_8 (3a13e84, on top_finish_4 and mapbank_route_5) |
 | Static IR drop, top | 2.5% | 1.02% VDD and 0.98% VSS, with the grid of commit 33ee855 (sources at 1,014 and 975 bump points) | signoff_top_5 (8bf781a, on top_finish_2) |
 
 ## State
@@ -103,48 +106,61 @@ Closed:
   runs/views_early.rst). On the path that flat timing failed by 15.5 ps,
   the top with the early copy alone still read +4.9 ps; with both fixes
   the top's view of it is about 6 ps earlier than flat timing.
+* The views' input checks carry the partition's own derates (commit
+  54c9945, run views_derate_1): hold checks rise by 18.1 to 28.4 ps at SS
+  and 11.3 to 16.3 ps at FF, 11.8 ps on `dsp_cell[41]` where a probe of
+  the partition alone measured 11.9 ps.
+* The fix stage (commit e8b5978, run top_fix_1) puts a buffer at each
+  endpoint pin short of hold on the ECO's own wires. On the committed
+  layout the 3 scan paths and the 36 `dsp_cell` inputs meet hold, in the
+  flow (+1.6 ps at FF) and in sign-off (hold met at every corner in both
+  modes, run signoff_top_7).
+* The flat shift sessions time every register (commit 53f4b0c). With the
+  SDC's shift values, every clock gate's SE was held at 1, and OpenSTA
+  passes no rising edge through such a gate, so 10,768 of 77,109 registers
+  were untimed and the flat check read shift hold as met (probes
+  shift_icg_1 to shift_icg_4). A session now stops on a register without
+  a rising clock arrival.
 
 Open:
 
-* The committed layout is still that of run top_finish_2, on which flat
-  timing misses hold by 36.3 ps at SS and 14.1 ps at FF (run checks_4).
-  The rebuilt top (runs top_route_5, top_eco_7 and top_finish_3;
-  runs/top_route_5.rst), with its tree balanced to the partitions'
-  register mean (commit e8a5c56) and its ECO on the corrected and early
-  views (commit 9c6d619), closes the partitions' outputs in flat timing
-  (+14.25 ps at SS, run checks_6). It still misses:
-  * hold at FF on 3 scan paths inside the top, QN straight to SI between
-    stations with about 41 ps of clock skew (-12.85 ps flat, -12.8 ps in
-    the flow); they need a delay cell, in a further ECO round;
-  * flat hold at FF on 36 partition inputs from the top's `dsp_cell`
-    registers (worst -6.9 ps), where the views read +5.0 ps. The views
-    are written with derates set aside, and on `dsp_cell[41]` at FF the
-    derates add 11.9 ps to the hold requirement (probe probe_in41,
-    section 6 of runs/top_route_5.rst);
-  * flat setup at SS on the finish stage: -3.2 ps on 2 paths from the
-    input `llr_ready` into the output skid (run checks_7; -11.1 ps over 52
-    on the ECO database, run checks_6). The full sign-off run has not been
-    made on it.
+* The committed layout is that of run top_finish_4 (runs/top_fix_1.rst):
+  the rebuilt top's ECO database taken through the fix stage, on views
+  whose input checks carry the partition's derates. Its full sign-off run
+  (signoff_top_7) fails on two items, each on a row of tb/pending:
+  * setup at SS by 1.7 ps on 2 smoother paths whose cells are all SLVT
+    after the finish stage's swaps;
+  * slew over 320 ps at the far ends of 4 long spine wires (354.0 ps at
+    `feed_pwdata_2023123/A` at SS), which the fix stage's repair did not
+    see, since the Liberty files limit slew only at the drivers' outputs.
+
+  A fix stage that sets the slew limit on every pin, repairs setup with a
+  10 ps margin and gives the partition inputs 8 ps of hold margin (commits
+  d071e8e and 7caab40) has not run. It is taken out of main again (commit
+  9c6487b), so that main builds the committed layout, until it runs; a run
+  takes about 2 h 20 min at 14 threads, as its route lays every net
+  again.
+* Flat timing on the committed layout (run checks_8) misses hold at FF by
+  3.2 ps on 20 `lke_entry` inputs of `u_part0`, where the flow reads
+  +1.6 ps or more, and setup at SS by 1.7 ps on the 2 smoother paths
+  above. The views are written with a step on the partitions' `clk` port,
+  where the top delivers about 23 ps of slew at SS. With 15 to 30 ps of
+  slew there, the partition's own hold requirement on `lke_entry[7]` rises
+  by 3.7 to 6.1 ps at FF (probe clk_slew_1), which covers the gap. The
+  clk-to-output arcs are about 10 ps early at SS for the same reason
+  (runs/views_early.rst, section 3). The views should be written with the
+  slew that the top delivers.
 * The sign-off command times the top by the views as given, so its hold
   slack leaves out the early copies; the flat check is the only measure of
-  the partitions' earliest paths at the top. The views are written with a
-  step on the partitions' `clk` port, where the top delivers about 23 ps
-  of slew at SS, so their clk-to-output arcs are about 10 ps early at SS
-  (runs/views_early.rst, section 3): safe for hold, not for setup, which
-  flat timing judges.
-* Slew items of the sign-off electrical check, on rows of tb/pending:
-  long spine wires end over 320 ps. On the committed layout, 6 pins at SS,
-  worst 336.8 ps (run signoff_top_4, confirmed by signoff_top_5); on the
-  rebuilt top, 4 pins at SS, worst 354.0 ps at `feed_pwdata_2023123/A`
-  (run signoff_top_6). The ECO's 20% slew margin (commit e8a5c56) did not
-  hold them, since its route lays every wire again after the repair
-  (below); they need a repair on the ECO's own wires.
-* The ECO stage routes every signal net again from its guide (commit
-  010b3c6, run top_eco_6, 1 h 58 min at 14 threads), since keeping the
-  untouched nets' wires stopped its route with DRT-1231 on a scan flop's
-  SE pin (runs top_eco_4 and top_eco_5). Its repair is therefore made on
-  wires that the route replaces: setup went from +0.04 ps on the repair's
-  estimate to -17.1 ps extracted, which the finish stage's swaps mend.
+  the partitions' earliest paths at the top.
+* The ECO and fix stages route every signal net again from its guide
+  (commit 010b3c6, runs top_eco_6 and top_fix_1, 2 h to 2 h 20 min at 14
+  threads), since keeping the untouched nets' wires stopped the ECO's
+  route with DRT-1231 on a scan flop's SE pin (runs top_eco_4 and
+  top_eco_5). Their repair is therefore made on wires that the route
+  replaces: setup went from +0.04 ps on the repair's estimate to -17.1 ps
+  extracted on top_eco_6, and from -8.3 to -11.0 ps on top_fix_1, which
+  the finish stage's swaps mend but for the 2 smoother paths above.
 * The partition's finish stage fails its own check that each SRAM clock
   lies within 50 ps of the registers' mean at SS: two of sixteen arrive
   52.9 and 53.3 ps after it (run mapbank_route_5, commit f682a28). Their paths are timed
