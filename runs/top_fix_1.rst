@@ -42,7 +42,6 @@ The fixes are:
 The views of the partition of run mapbank_route_5 were written again into
 their own build folder, each corner in its own session. Tool lines::
 
-    derate_checks: 526 setup checks raised by 28.4 to 43.0 ps      (first try, SS, launch derated)
     derate_checks: 526 setup checks raised by 13.2 to 27.8 ps      SS
     derate_checks: 526 hold checks raised by 18.1 to 28.4 ps       SS
     derate_checks: 526 setup checks raised by 9.8 to 20.2 ps       TT
@@ -54,17 +53,19 @@ their own build folder, each corner in its own session. Tool lines::
 On ``dsp_cell[41]`` at FF the hold check rises by 11.76 ps (rise) and
 11.87 ps (fall), against 11.9 ps measured in probe probe_in41.
 
-The first tries stopped on the script's own checks, as they should:
-inputs that drive nothing (capacitance 0, no check in the model, infinite
-slack with derates and 0 without), ``scan_en`` and ``test_mode`` (held by
-case analysis, no check), and a parse that took a bus group's capacitance
-for the pin before it. The first try at SS also measured from the input
-delays as the SDC sets them, from a register's clock pin, and read 28.4 to
-43.0 ps for setup; the launch's own derate was in the difference. Each
-was fixed in the script before the views that were used. The slow
-corner's ``derate_checks.py`` and ``early_view.py`` steps of the recorded
-views ran by hand, with the make rule's commands, after the last fix to
-``derate_checks.py``; its session was not run again.
+Earlier tries stopped on the scripts' own checks, as they should: inputs
+that drive nothing (capacitance 0, no check in the model, infinite slack
+with derates and 0 without), ``scan_en`` and ``test_mode`` (held by case
+analysis, no check), and a parse that took a bus group's capacitance for
+the pin before it. One complete try measured from the input delays as the
+SDC sets them, from a register's clock pin. It read 28.4 to 43.0 ps for
+setup and 32.5 to 42.8 ps for hold at SS, and 21.1 ps on ``dsp_cell[41]``
+at FF against the probe's 11.9 ps, since the launch's own derate was in
+the difference. Each was fixed in the scripts before the views that were
+used. The slow corner's session of the recorded views ran from the make
+rule; its ``derate_checks.py`` and ``early_view.py`` steps ran by hand
+with the rule's commands after the last fix to ``derate_checks.py``, and
+the typical and fast corners ran with the rule's commands side by side.
 
 3. Fix stage (top_fix_1)
 ========================
@@ -102,7 +103,8 @@ Stage report on the fix stage's own extracted parasitics::
 
 Hold is met at FF in the flow, the partition inputs included (worst
 +1.58 ps, ``dsp_cell[27]`` into ``u_part2`` through its new buffer). The
-route again costs setup, which the finish stage's swaps take back.
+route again costs setup, which the finish stage's swaps take back but
+for 2 paths (section 4).
 
 4. Finish (top_finish_4)
 ========================
@@ -205,8 +207,8 @@ shift_icg_4     SDC's shift values, counted: 10,768 of 77,109 registers
 Each clock gate's SE is ``scan_en || test_mode`` (``sdm_top.sv``), and
 OpenSTA passes no rising edge through a gate whose SE is held at 1, so 14%
 of the registers were untimed in the flat shift sessions. Commit 53f4b0c
-leaves both controls free in shift, as the flow's own SDC use does, and
-stops any session in which a register has no rising clock arrival.
+leaves both controls free in shift, so that every gate passes the clock,
+and stops any session in which a register has no rising clock arrival.
 ``make test-checks-flat-timing`` (on checks_7's run, commit 3a13e84)
 passes 9 of 9, among them a func session with ``scan_en`` held at 1, which
 fails on that check.
@@ -215,10 +217,10 @@ fails on that check.
 =============================================
 
 ``signoff run signoff/sdm_top.toml -j 11 --record`` ran in full from a
-clean worktree of commit 3a13e84 on top_finish_4, with the partition of
+worktree of commit 3a13e84 on top_finish_4, with the partition of
 mapbank_route_5, its sign-off run and the views of views_derate_1. The
-top's rows were taken out of tb/pending for this run, so that it names
-its own misses.
+top's rows were taken out of the worktree's tb/pending, so that the run
+names its own misses.
 
 Every check but drc had ended when this section was written; they read::
 
@@ -240,8 +242,8 @@ Every check but drc had ended when this section was written; they read::
   driver does little against a wire's own resistance (4.9 kOhm and 33 fF
   on the net into ``feed_pwdata_2023123/A``, driven by an SLVT BUFx16f).
 - ir: 1.01% on VDD and 0.98% on VSS against 2.5%.
-- lvs, gatesim, equiv, rtl, macros, clocks, crossings, power and the rest
-  pass, as listed below.
+- lvs, routing, gatesim, equiv, rtl, macros, clocks, crossings, power
+  and every other check that has ended pass.
 
 Run signoff_top_8 then ran ``--only parasitics,slack,electrical`` from a
 clean worktree of commit a18106a, whose tb/pending lists the two items;
