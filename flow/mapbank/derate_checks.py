@@ -25,10 +25,10 @@ It stops on:
   - an unparsed line or value.
 """
 
-import argparse
 import math
 import re
-import sys
+
+from early_view import Fail, command_line
 
 CHECK_TYPES = {"setup_rising": 0, "hold_rising": 1}
 OTHER_TYPES = {"rising_edge", "min_clock_tree_path", "max_clock_tree_path"}
@@ -36,8 +36,6 @@ OTHER_TYPES = {"rising_edge", "min_clock_tree_path", "max_clock_tree_path"}
 TOLERANCE_PS = 0.01
 
 
-class Fail(Exception):
-    pass
 
 
 def slack(text, where):
@@ -171,18 +169,7 @@ def derate_checks(lib_path, rows_path, out_path):
     print(f"derate_checks: {out_path}")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--lib", required=True, help="the model as written, NAME_nominal.lib")
-    parser.add_argument("--rows", required=True, help="its inputs' slacks, NAME.checks")
-    parser.add_argument("--out", required=True, help="the view to write")
-    args = parser.parse_args()
-    try:
-        derate_checks(args.lib, args.rows, args.out)
-    except (Fail, OSError) as error:
-        print(f"derate_checks: FAIL: {error}", file=sys.stderr)
-        sys.exit(1)
-
-
 if __name__ == "__main__":
-    main()
+    command_line("derate_checks", __doc__, derate_checks,
+                 ("the model as written, NAME_nominal.lib", "its inputs' slacks, NAME.checks",
+                  "the view to write"))

@@ -158,18 +158,20 @@ def early_view(lib_path, rows_path, out_path):
           f"{max(shifts):.1f} ps; view against rows within {worst_check:.3f} ps; {out_path}")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("--lib", required=True, help="the view, NAME.lib")
-    parser.add_argument("--rows", required=True, help="its arrivals, NAME.early")
-    parser.add_argument("--out", required=True, help="the early copy to write")
+def command_line(name, doc, function, helps):
+    """Run function(lib, rows, out) from --lib, --rows and --out; a Fail or
+    an unreadable file ends the script with exit code 1 and no output."""
+    parser = argparse.ArgumentParser(description=doc.split("\n")[0])
+    for option, text in zip(("--lib", "--rows", "--out"), helps):
+        parser.add_argument(option, required=True, help=text)
     args = parser.parse_args()
     try:
-        early_view(args.lib, args.rows, args.out)
+        function(args.lib, args.rows, args.out)
     except (Fail, OSError) as error:
-        print(f"early_view: FAIL: {error}", file=sys.stderr)
+        print(f"{name}: FAIL: {error}", file=sys.stderr)
         sys.exit(1)
 
 
 if __name__ == "__main__":
-    main()
+    command_line("early_view", __doc__, early_view,
+                 ("the view, NAME.lib", "its arrivals, NAME.early", "the early copy to write"))

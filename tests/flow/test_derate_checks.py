@@ -4,10 +4,10 @@
 # ============================================================================
 """Raise a two-input model's checks, then doctor the model and the rows."""
 
-import subprocess
 import sys
-import tempfile
 from pathlib import Path
+
+from view_cases import run_cases
 
 ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "flow" / "mapbank" / "derate_checks.py"
@@ -88,18 +88,6 @@ scan_en fall INF INF INF INF
 """
 
 
-def run(folder, lib, rows):
-    (folder / "in.lib").write_text(lib)
-    (folder / "in.checks").write_text(rows)
-    out = folder / "out.lib"
-    if out.exists():
-        out.unlink()
-    result = subprocess.run([sys.executable, str(SCRIPT), "--lib", str(folder / "in.lib"),
-                             "--rows", str(folder / "in.checks"), "--out", str(out)],
-                            capture_output=True, text=True)
-    return result.returncode, result.stdout + result.stderr, out
-
-
 def check_value(text, pin, kind, edge):
     block = text[text.index(f'pin("{pin}")'):]
     block = block[block.index(f"timing_type : {kind};"):]
@@ -108,78 +96,49 @@ def check_value(text, pin, kind, edge):
     return float(block[:block.index('")')])
 
 
-def main():
-    failures = 0
+def control(text):
+    return [
+        ("d[0] hold rise +11.9", check_value(text, "d[0]", "hold_rising", "rise") == 151.9),
+        ("d[0] hold fall +11", check_value(text, "d[0]", "hold_rising", "fall") == 158.0),
+        ("d[0] setup rise +10", check_value(text, "d[0]", "setup_rising", "rise") == -110.0),
+        ("d[0] setup fall +10.5", check_value(text, "d[0]", "setup_rising", "fall") == -110.5),
+        ("d[1] rise unmoved", check_value(text, "d[1]", "hold_rising", "rise") == 30.0),
+        ("d[1] fall +1.5 and +2",
+         check_value(text, "d[1]", "hold_rising", "fall") == 32.5
+         and check_value(text, "d[1]", "setup_rising", "fall") == -9.0),
+        ("library name kept", "library (part_fast) {" in text),
+        ("output arc unmoved", 'values("300.00000")' in text),
+    ]
 
-    def expect(name, ok, detail):
-        nonlocal failures
-        print(f"{'PASS' if ok else 'FAIL'} {name}" + ("" if ok else f": {detail}"))
-        failures += 0 if ok else 1
 
-    with tempfile.TemporaryDirectory() as tmp:
-        folder = Path(tmp)
-
-        code, output, out = run(folder, LIB, ROWS)
-        ok = code == 0 and out.exists()
-        detail = output.strip()
-        if ok:
-            text = out.read_text()
-            checks = [
-                ("d[0] hold rise +11.9", check_value(text, "d[0]", "hold_rising", "rise") == 151.9),
-                ("d[0] hold fall +11", check_value(text, "d[0]", "hold_rising", "fall") == 158.0),
-                ("d[0] setup rise +10", check_value(text, "d[0]", "setup_rising", "rise") == -110.0),
-                ("d[0] setup fall +10.5", check_value(text, "d[0]", "setup_rising", "fall") == -110.5),
-                ("d[1] rise unmoved", check_value(text, "d[1]", "hold_rising", "rise") == 30.0),
-                ("d[1] fall +1.5 and +2",
-                 check_value(text, "d[1]", "hold_rising", "fall") == 32.5
-                 and check_value(text, "d[1]", "setup_rising", "fall") == -9.0),
-                ("library name kept", "library (part_fast) {" in text),
-                ("output arc unmoved", 'values("300.00000")' in text),
-            ]
-            bad = [name for name, good in checks if not good]
-            ok = not bad
-            detail = f"wrong: {', '.join(bad)}"
-        expect("control", ok, detail)
-
-        doctored = [
-            ("input without a row",
-             LIB, ROWS.replace("d[1] fall 80.0 20.0 82.0 21.5\n", ""), "no hold row for d[1] fall"),
-            ("row without a check",
-             LIB, ROWS + "d[3] rise 1.0 1.0 1.0 1.0\n", "rows for inputs without a check: d[3] rise"),
-            ("loaded pin without a check",
-             LIB.replace('''pin("d[2]") {
-      direction : input;
-      capacitance : 0.0000;''', '''pin("d[2]") {
-      direction : input;
-      capacitance : 0.5000;'''), ROWS, "d[2] rise setup slack is finite on one side only"),
-            ("slack finite on one side",
-             LIB, ROWS.replace("d[1] rise 80.0 20.0 80.0 20.0", "d[1] rise 80.0 INF 80.0 20.0"),
-             "finite on one side only"),
-            ("derate that helps",
-             LIB, ROWS.replace("d[0] rise 500.0 -6.9", "d[0] rise 500.0 6.9"),
-             "better with derates"),
-            ("unparsed row", LIB, ROWS + "d[0] rise 1.0 2.0\n", "unparsed line"),
-            ("unparsed slack", LIB, ROWS.replace("-6.9", "-6.9x"), "unparsed slack"),
-            ("second row", LIB, ROWS + "d[0] rise 1.0 1.0 1.0 1.0\n", "second row for d[0] rise"),
-            ("table that is not scalar",
-             LIB.replace("rise_constraint(scalar)", "rise_constraint(template_2)", 1), ROWS,
-             "check table is not scalar"),
-            ("combinational arc",
-             LIB.replace("timing_type : rising_edge;", "timing_type : combinational;"), ROWS,
-             "timing type combinational"),
-            ("unparsed value",
-             LIB.replace('values("140.00000");', 'values("14O.00000");'), ROWS, "unparsed value"),
-            ("no hold check",
-             LIB.replace("hold_rising", "setup_rising"), ROWS, "d[0] rise hold"),
-        ]
-        for name, lib, rows, message in doctored:
-            code, output, out = run(folder, lib, rows)
-            ok = code != 0 and message in output and not out.exists()
-            expect(f"fails on {name}", ok, f"rc {code}, output: {output.strip()}")
-
-    print(f"test_derate_checks: {failures} failure(s)")
-    return 1 if failures else 0
+DOCTORED = [
+    ("input without a row",
+     LIB, ROWS.replace("d[1] fall 80.0 20.0 82.0 21.5\n", ""), "no hold row for d[1] fall"),
+    ("row without a check",
+     LIB, ROWS + "d[3] rise 1.0 1.0 1.0 1.0\n", "rows for inputs without a check: d[3] rise"),
+    ("loaded pin without a check",
+     LIB.replace('pin("d[2]") {\n      direction : input;\n      capacitance : 0.0000;',
+                 'pin("d[2]") {\n      direction : input;\n      capacitance : 0.5000;'),
+     ROWS, "d[2] rise setup slack is finite on one side only"),
+    ("slack finite on one side",
+     LIB, ROWS.replace("d[1] rise 80.0 20.0 80.0 20.0", "d[1] rise 80.0 INF 80.0 20.0"),
+     "finite on one side only"),
+    ("derate that helps",
+     LIB, ROWS.replace("d[0] rise 500.0 -6.9", "d[0] rise 500.0 6.9"), "better with derates"),
+    ("unparsed row", LIB, ROWS + "d[0] rise 1.0 2.0\n", "unparsed line"),
+    ("unparsed slack", LIB, ROWS.replace("-6.9", "-6.9x"), "unparsed slack"),
+    ("second row", LIB, ROWS + "d[0] rise 1.0 1.0 1.0 1.0\n", "second row for d[0] rise"),
+    ("table that is not scalar",
+     LIB.replace("rise_constraint(scalar)", "rise_constraint(template_2)", 1), ROWS,
+     "check table is not scalar"),
+    ("combinational arc",
+     LIB.replace("timing_type : rising_edge;", "timing_type : combinational;"), ROWS,
+     "timing type combinational"),
+    ("unparsed value",
+     LIB.replace('values("140.00000");', 'values("14O.00000");'), ROWS, "unparsed value"),
+    ("no hold check", LIB.replace("hold_rising", "setup_rising"), ROWS, "d[0] rise hold"),
+]
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_cases("test_derate_checks", SCRIPT, LIB, ROWS, control, DOCTORED))

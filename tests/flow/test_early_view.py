@@ -4,10 +4,10 @@
 # ============================================================================
 """Move a two-output model's arcs earlier, then doctor the model and the rows."""
 
-import subprocess
 import sys
-import tempfile
 from pathlib import Path
+
+from view_cases import run_cases
 
 ROOT = Path(__file__).resolve().parents[2]
 EARLY = ROOT / "flow" / "mapbank" / "early_view.py"
@@ -84,18 +84,6 @@ tied fall INF -INF
 """
 
 
-def run(folder, lib, rows):
-    (folder / "in.lib").write_text(lib)
-    (folder / "in.early").write_text(rows)
-    out = folder / "out.lib"
-    if out.exists():
-        out.unlink()
-    result = subprocess.run([sys.executable, str(EARLY), "--lib", str(folder / "in.lib"),
-                             "--rows", str(folder / "in.early"), "--out", str(out)],
-                            capture_output=True, text=True)
-    return result.returncode, result.stdout + result.stderr, out
-
-
 def table(text, pin, name):
     block = text[text.index(f'pin("{pin}")'):]
     block = block[block.index(name + "("):]
@@ -104,69 +92,44 @@ def table(text, pin, name):
     return [float(v) for v in values.split(",")]
 
 
-def main():
-    failures = 0
+def control(text):
+    return [
+        ("library renamed", "library (part_slow_early) {" in text),
+        ("q1 rise -10", table(text, "q1", "cell_rise") == [90.0, 100.0, 130.0]),
+        ("q1 fall -30", table(text, "q1", "cell_fall") == [170.0, 190.0, 250.0]),
+        ("q2 rise unmoved", table(text, "q2", "cell_rise") == [100.0, 110.0, 140.0]),
+        ("q2 fall -7.5", table(text, "q2", "cell_fall") == [92.5, 102.5, 132.5]),
+        ("transitions unmoved", table(text, "q1", "rise_transition") == [10.0, 20.0, 50.0]),
+        ("clock tree arcs unmoved", 'values("90.00000")' in text),
+    ]
 
-    def expect(name, ok, detail):
-        nonlocal failures
-        print(f"{'PASS' if ok else 'FAIL'} {name}" + ("" if ok else f": {detail}"))
-        failures += 0 if ok else 1
 
-    with tempfile.TemporaryDirectory() as tmp:
-        folder = Path(tmp)
-
-        code, output, out = run(folder, LIB, ROWS)
-        ok = code == 0 and out.exists()
-        detail = output.strip()
-        if ok:
-            text = out.read_text()
-            checks = [
-                ("library renamed", "library (part_slow_early) {" in text),
-                ("q1 rise -10", table(text, "q1", "cell_rise") == [90.0, 100.0, 130.0]),
-                ("q1 fall -30", table(text, "q1", "cell_fall") == [170.0, 190.0, 250.0]),
-                ("q2 rise unmoved", table(text, "q2", "cell_rise") == [100.0, 110.0, 140.0]),
-                ("q2 fall -7.5", table(text, "q2", "cell_fall") == [92.5, 102.5, 132.5]),
-                ("transitions unmoved", table(text, "q1", "rise_transition") == [10.0, 20.0, 50.0]),
-                ("clock tree arcs unmoved", 'values("90.00000")' in text),
-            ]
-            bad = [name for name, good in checks if not good]
-            ok = not bad
-            detail = f"wrong: {', '.join(bad)}"
-        expect("control", ok, detail)
-
-        doctored = [
-            ("combinational arc",
-             LIB.replace("timing_type : rising_edge;", "timing_type : combinational;", 1),
-             ROWS, "timing type combinational"),
-            ("output without a row",
-             LIB, ROWS.replace("q2 fall 97.500 90.000\n", ""), "no arrival row for q2 fall"),
-            ("row without an arc",
-             LIB, ROWS + "q3 rise 50.0 40.0\n", "outputs without an arc: q3 rise"),
-            ("latest not the view's",
-             LIB, ROWS.replace("q1 rise 105.000", "q1 rise 108.000"), "the view gives 105.000"),
-            ("earliest after latest",
-             LIB, ROWS.replace("q2 rise 97.500 97.500", "q2 rise 97.500 99.000"), "after latest"),
-            ("unparsed row",
-             LIB, ROWS + "q1 rise 105.0\n", "unparsed line"),
-            ("second row",
-             LIB, ROWS + "q1 rise 105.0 95.0\n", "second row for q1 rise"),
-            ("no clk-to-output table",
-             LIB.replace("timing_type : rising_edge;", "timing_type : setup_rising;"),
-             "tied rise INF -INF\n", "no clk-to-output table"),
-            ("unparsed table",
-             LIB.replace('values("100.00000,110.00000,140.00000");',
-                         'values("100.00000,1l0.00000,140.00000");', 1), ROWS, "unparsed numbers"),
-            ("no library group", LIB.replace("library (part_slow) {", "libary (part_slow) {"),
-             ROWS, "no library group"),
-        ]
-        for name, lib, rows, message in doctored:
-            code, output, out = run(folder, lib, rows)
-            ok = code != 0 and message in output and not out.exists()
-            expect(f"fails on {name}", ok, f"rc {code}, output: {output.strip()}")
-
-    print(f"test_early_view: {failures} failure(s)")
-    return 1 if failures else 0
+DOCTORED = [
+    ("combinational arc",
+     LIB.replace("timing_type : rising_edge;", "timing_type : combinational;", 1),
+     ROWS, "timing type combinational"),
+    ("output without a row",
+     LIB, ROWS.replace("q2 fall 97.500 90.000\n", ""), "no arrival row for q2 fall"),
+    ("row without an arc",
+     LIB, ROWS + "q3 rise 50.0 40.0\n", "outputs without an arc: q3 rise"),
+    ("latest not the view's",
+     LIB, ROWS.replace("q1 rise 105.000", "q1 rise 108.000"), "the view gives 105.000"),
+    ("earliest after latest",
+     LIB, ROWS.replace("q2 rise 97.500 97.500", "q2 rise 97.500 99.000"), "after latest"),
+    ("unparsed row",
+     LIB, ROWS + "q1 rise 105.0\n", "unparsed line"),
+    ("second row",
+     LIB, ROWS + "q1 rise 105.0 95.0\n", "second row for q1 rise"),
+    ("no clk-to-output table",
+     LIB.replace("timing_type : rising_edge;", "timing_type : setup_rising;"),
+     "tied rise INF -INF\n", "no clk-to-output table"),
+    ("unparsed table",
+     LIB.replace('values("100.00000,110.00000,140.00000");',
+                 'values("100.00000,1l0.00000,140.00000");', 1), ROWS, "unparsed numbers"),
+    ("no library group", LIB.replace("library (part_slow) {", "libary (part_slow) {"),
+     ROWS, "no library group"),
+]
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(run_cases("test_early_view", EARLY, LIB, ROWS, control, DOCTORED))
