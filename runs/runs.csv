@@ -87,3 +87,5 @@ top_finish_4,top,finish,-1.7,-2.8,1.6,n/a,0,n/a,e8b5978,"finish of top_fix_1: 13
 checks_8,both,checks,-1.7,-2.8,-3.2,n/a,n/a,n/a,3a13e84,"flat timing on top_finish_4 and mapbank_route_5, shift sessions with scan_en and test_mode free and every register clocked: func SS setup -1.7 ps (2), hold +16.3 ps; func FF hold -3.2 ps over 20 (lke_entry into u_part0); shift as func; project 8 of 42; see runs/top_fix_1.rst"
 test_flat_1,both,test,n/a,n/a,n/a,n/a,n/a,n/a,3a13e84,"make test-checks-flat-timing on checks_7's run: 9 of 9 doctored inputs caught, among them a func session with scan_en held at 1 (registers without a rising clock arrival)"
 clk_slew_1,sdm_mapbank,probe,n/a,n/a,n/a,n/a,n/a,n/a,7caab40,"partition alone at FF in the views session's conditions (derates, inputs from the ideal edge): a transition of 15 ps on clk raises the hold requirement of lke_entry[7] by 3.7 ps and 30 ps by 6.1 ps (dsp_cell[41] the same), where the views use a step; see runs/top_fix_1.rst section 5"
+ci_61a4079,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,61a4079,".ci/run on a clean clone with an empty HOME, beside sign-off's drc: rc 0 in 1284 s, test-early-view with test_derate_checks 13 of 13"
+ci_3a13e84,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,3a13e84,".ci/run on a clean clone with an empty HOME, beside the top's finish stage: rc 0 in 907 s"
