@@ -222,13 +222,16 @@ mapbank_route_5, its sign-off run and the views of views_derate_1. The
 top's rows were taken out of the worktree's tb/pending, so that the run
 names its own misses.
 
-Every check but drc had ended when this section was written; they read::
+It took 2 h 19 min; drc is most of it. Tool lines::
 
+    FAIL  electrical   7 of 13 items passed, 1184 s
+    FAIL  slack        29 of 30 items passed, 1189 s
     PASS  lvs          7 of 7 items passed, 2464 s
     PASS  ir           2 of 2 items passed, 2726 s
     PASS  routing      5 of 5 items passed, 4091 s
-    FAIL  electrical   7 of 13 items passed, 1184 s
-    FAIL  slack        29 of 30 items passed, 1189 s
+    PASS  drc          3 of 3 items passed, 8356 s
+            note: the deck ran on 872 of the die's 4356 windows; --seed draws others
+    SIGNOFF FAIL sdm_top (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 - slack: 29 of 30 items pass. Hold is met at every corner in both modes,
   the 3 scan paths and the partition inputs included. Setup at SS in func
@@ -242,8 +245,9 @@ Every check but drc had ended when this section was written; they read::
   driver does little against a wire's own resistance (4.9 kOhm and 33 fF
   on the net into ``feed_pwdata_2023123/A``, driven by an SLVT BUFx16f).
 - ir: 1.01% on VDD and 0.98% on VSS against 2.5%.
-- lvs, routing, gatesim, equiv, rtl, macros, clocks, crossings, power
-  and every other check that has ended pass.
+- drc passes on the deck's sample of 872 windows; lvs, routing,
+  gatesim, equiv, rtl, macros, clocks, crossings, power and the other
+  checks pass, 27 in all. The figures are in runs/signoff.csv.
 
 Run signoff_top_8 then ran ``--only parasitics,slack,electrical`` from a
 clean worktree of commit a18106a, whose tb/pending lists the two items;

@@ -56,11 +56,12 @@ recorded in [runs/](runs/) and [runs/runs.csv](runs/runs.csv).
 | Top rebuilt on the balanced tree: route, ECO, finish | clean, closed at SS and FF | route 0 markers (2 h 12 min); ECO on the views of views_early_2 with every net routed again, 0 markers, 67 hold buffers for the partitions' outputs; finish: setup +0.3 ps at SS, hold -12.8 ps at FF on 3 scan paths inside the top with no cell between the flops; GDS | top_route_5 (e8a5c56), top_eco_7 and top_finish_3 (9c6d619) |
 | Flat timing on the rebuilt top | setup and hold met at SS and FF in both modes | on the ECO database: the partitions' outputs meet hold (+14.25 ps at SS, was -15.5); func SS setup -11.1 ps (52, top paths that the finish stage's swaps mend in the flow), hold -7.95 ps (3 scan paths); func FF hold -12.85 ps over 39 (the 3 scan paths and 36 partition inputs, worst -6.9 ps); shift met; project targets 10 of 42. On the finish stage: func SS setup -3.2 ps on 2 paths from the input llr_ready, hold as on the ECO database | checks_6 (7d9cc51, on top_eco_7 and mapbank_route_5), checks_7 (7d9cc51, on top_finish_3) |
 | Top sign-off on the rebuilt top, slack and electrical only | SIGNOFF PASS | no sign-off (`--only parasitics,slack,electrical`): setup met at every corner in both modes (+0.25 ps at SS); hold fails on the 3 scan paths (-7.95 ps at SS, -12.8 ps at FF); slew 4 pins at SS, worst 354.0 ps; all on rows of tb/pending | signoff_top_6 (7d9cc51, on top_finish_3) |
-| Top sign-off, full run | SIGNOFF PASS | SIGNOFF OPEN on the committed finish stage: 28 checks pass (slack, drc on the deck's sample, LVS, ir, equiv, rtl, macros, clocks, crossings, gatesim, routing among them); electrical is open on the 6 slew items of tb/pending (worst 336.8 ps at SS against 320) | signoff_top_5 (8bf781a, on top_finish_2) |
+| Top sign-off, full run, first layout | SIGNOFF PASS | SIGNOFF OPEN on the committed finish stage: 28 checks pass (slack, drc on the deck's sample, LVS, ir, equiv, rtl, macros, clocks, crossings, gatesim, routing among them); electrical is open on the 6 slew items of tb/pending (worst 336.8 ps at SS against 320) | signoff_top_5 (8bf781a, on top_finish_2) |
 | Partition views with derated input checks | the partition's derates in its views | hold checks +18.1 to +28.4 ps at SS, +11.3 to +16.3 ps at FF; setup checks +13.2 to +27.8 ps at SS, +7.9 to +15.9 ps at FF | views_derate_1 (54c9945, on mapbank_route_5) |
 | Top fix stage and finish, committed layout | clean, closed at SS and FF | fix stage on the ECO's wires: 17 slew buffers in 49 nets, 75 hold buffers at endpoint pins, every net routed again, 0 markers (2 h 18 min), hold +1.6 ps at FF; finish: setup -1.7 ps at SS on 2 smoother paths, hold +1.6 ps at FF; GDS | top_fix_1 and top_finish_4 (e8b5978) |
 | Flat timing on the committed layout | setup and hold met at SS and FF in both modes | func SS setup -1.7 ps (2 smoother paths), hold +16.3 ps; func FF hold -3.2 ps over 20 (`lke_entry` into `u_part0`); shift, now timing every register, as func; project targets 8 of 42 (port budgets, boundary clocks 71.2 ps at SS and 52.9 ps at FF against 47) | checks_8 (3a13e84, on top_finish_4 and mapbank_route_5) |
-| Static IR drop, top | 2.5% | 1.02% VDD and 0.98% VSS, with the grid of commit 33ee855 (sources at 1,014 and 975 bump points) | signoff_top_5 (8bf781a, on top_finish_2) |
+| Top sign-off, full run, committed layout | SIGNOFF PASS | SIGNOFF FAIL as run, with the top's rows out of tb/pending: 27 checks pass (drc on the deck's sample of 872 of 4,356 windows, LVS, routing, ir, gatesim, equiv, rtl, macros, clocks, crossings among them); slack fails on setup at SS by 1.7 ps (2 smoother paths), hold met everywhere; electrical fails on slew at 4 spine wire ends (354.0 ps at SS against 320). With the committed rows both read open | signoff_top_7 (3a13e84, on top_finish_4), signoff_top_8 (a18106a, slack and electrical) |
+| Static IR drop, top | 2.5% | 1.01% VDD and 0.98% VSS, with the grid of commit 33ee855 (sources at 1,014 and 975 bump points) | signoff_top_7 (3a13e84, on top_finish_4) |
 
 ## State
 
