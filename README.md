@@ -92,8 +92,8 @@ Closed:
   llr_ready paths close. The finish stage's threshold swaps, which change
   no wire, bring setup at SS from -17.1 to +0.2 ps and keep hold at FF at
   +4.5 ps.
-* The top's full sign-off run on its committed finish stage (run
-  top_finish_2; runs/signoff_top_5.rst) reads SIGNOFF OPEN: 28 checks
+* The top's full sign-off run on its first layout (run top_finish_2;
+  runs/signoff_top_5.rst) reads SIGNOFF OPEN: 28 checks
   pass, slack, drc, LVS, IR (1.02% and 0.98%), equiv, rtl, macros, clocks,
   crossings, routing and gatesim among them, and electrical is open on the
   6 slew items of tb/pending. The run before it, on run top_finish_1,
