@@ -89,3 +89,5 @@ test_flat_1,both,test,n/a,n/a,n/a,n/a,n/a,n/a,3a13e84,"make test-checks-flat-tim
 clk_slew_1,sdm_mapbank,probe,n/a,n/a,n/a,n/a,n/a,n/a,7caab40,"partition alone at FF in the views session's conditions (derates, inputs from the ideal edge): a transition of 15 ps on clk raises the hold requirement of lke_entry[7] by 3.7 ps and 30 ps by 6.1 ps (dsp_cell[41] the same), where the views use a step; see runs/top_fix_1.rst section 5"
 ci_61a4079,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,61a4079,".ci/run on a clean clone with an empty HOME, beside sign-off's drc: rc 0 in 1284 s, test-early-view with test_derate_checks 13 of 13"
 ci_3a13e84,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,3a13e84,".ci/run on a clean clone with an empty HOME, beside the top's finish stage: rc 0 in 907 s"
+signoff_top_7,top,signoff,-1.7,-2.8,1.6,n/a,n/a,8306.2,3a13e84,"full signoff run at -j 11 on top_finish_4 (top's pending rows taken out in its worktree), 2 h 19 min: SIGNOFF FAIL, 27 passed; slack fails setup/func/SS -1.7 ps on 2 smoother paths, hold met at every corner in both modes; electrical fails slew on 4 pins at SS (354.0 ps at feed_pwdata_2023123/A); drc on 872 of 4356 windows, lvs, routing, ir (1.01% VDD, 0.98% VSS) pass; see runs/top_fix_1.rst section 7"
+signoff_top_8,top,signoff,-1.7,n/a,1.6,n/a,n/a,n/a,a18106a,"signoff --only parasitics,slack,electrical on top_finish_4 with the committed tb/pending rows, 8 min 39 s: slack and electrical OPEN, parasitics PASS (SIGNOFF PARTIAL); see runs/top_fix_1.rst section 7"
