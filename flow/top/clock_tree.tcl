@@ -205,37 +205,122 @@ proc retap_gates {gates} {
     }
 }
 
-# A buffer that took moved gates drives them on top of its own subtree, so
-# each buffer that a gate was moved to is sized up while any of its loads
-# sees an edge over the guard (ps, SS, placement estimate).
+# Clock slew guard. The tree builder sizes its levels for the Liberty limit
+# (320 ps), not the 60 ps clock-path limit: on top_tree_7, 234 inputs of its
+# leaf buffers read up to 150.6 ps at SS, below BUFx12 drivers of 25 to
+# 39 fF whose nets span 70 um or more (checks_12). Each buffer of the tree
+# whose loads see an edge over the guard (ps, SS, placement estimate) is
+# sized up, and one at the largest size is split: a copy of it on the same
+# input drives the half of its loads along the longer side of their box, and
+# each of the two stands at the middle of its half. A split keeps the number
+# of stages on every path, so it moves the loads' arrivals by a few ps only.
 set ::tap_sizes   {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::slew_guard  45.0
 
-proc size_gate_taps {gates} {
-    set taps [dict create]
-    foreach gate $gates {
-        set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
-        if {$driver ne "NULL"} {
-            dict set taps [[$driver getInst] getName] [$driver getInst]
+# The buffers of the trees of clk and pclk, walked from the ports, with the
+# names that the guard leaves alone
+proc clock_tree_buffers {skip} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set nets [list [$block findNet clk] [$block findNet pclk]]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                set output [$inst getFirstOutput]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+            if {![string match BUF* $master]} continue
+            set excluded 0
+            foreach pattern $skip {
+                if {[string match $pattern [$inst getName]]} { set excluded 1 }
+            }
+            if {!$excluded} { lappend buffers $inst }
         }
     }
-    for {set round 0} {$round < 2} {incr round} {
+    return $buffers
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [net_loads $net] {
+        set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+    }
+    return $worst
+}
+
+proc split_clock_buffer {buffer name} {
+    set block [ord::get_db_block]
+    set output [[$buffer findITerm Y] getNet]
+    set order {}
+    set xs {}
+    set ys {}
+    foreach iterm [net_loads $output] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend order [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $order] < 2} { return 0 }
+    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >=
+                    [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+    set order [lsort -integer -index $axis $order]
+    set half [expr {[llength $order] / 2}]
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach {inst part} [list $buffer [lrange $order 0 [expr {$half - 1}]] \
+                              $copy [lrange $order $half end]] {
+        set x 0
+        set y 0
+        foreach entry $part {
+            lassign $entry iterm load_x load_y
+            if {$inst eq $copy} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr x $load_x
+            incr y $load_y
+        }
+        $inst setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+        $inst setPlacementStatus PLACED
+    }
+    return 1
+}
+
+proc guard_clock_slew {skip label} {
+    set splits 0
+    for {set round 1} {$round <= 4} {incr round} {
         sta::worst_slack_cmd max
         set resized 0
-        dict for {name tap} $taps {
-            set index [lsearch $::tap_sizes [[$tap getMaster] getName]]
-            if {$index < 0 || $index == [llength $::tap_sizes] - 1} continue
-            set worst 0.0
-            foreach iterm [net_loads [[$tap findITerm Y] getNet]] {
-                set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
-            }
-            if {$worst > $::slew_guard} {
-                $tap swapMaster [[ord::get_db] findMaster [lindex $::tap_sizes [expr {$index + 1}]]]
+        set split 0
+        set over 0
+        foreach buffer [clock_tree_buffers $skip] {
+            set net [[$buffer findITerm Y] getNet]
+            if {[worst_load_slew $net] <= $::slew_guard} continue
+            incr over
+            set index [lsearch $::tap_sizes [[$buffer getMaster] getName]]
+            if {$index >= 0 && $index < [llength $::tap_sizes] - 1} {
+                $buffer swapMaster [[ord::get_db] findMaster [lindex $::tap_sizes [expr {$index + 1}]]]
                 incr resized
+            } elseif {[split_clock_buffer $buffer ${label}_split_$splits]} {
+                incr splits
+                incr split
             }
         }
         estimate_parasitics -placement
-        puts "gate taps: $resized of [dict size $taps] buffers sized up"
+        puts "clock slew guard $label, round $round: $over buffers over $::slew_guard ps, $resized sized up, $split split"
+        if {!$over} break
     }
 }
 

@@ -75,7 +75,7 @@ foreach gate $gates {
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 retap_gates $gates
-size_gate_taps $gates
+guard_clock_slew {} register
 
 # ----------------------------------------------------------------------------
 # Partition branch
@@ -101,6 +101,8 @@ report_partition_clocks $partition_iterms $insertions
 set output_first [build_output_run $trunk [output_stage_gates]]
 build_output_branch
 build_output_gates 1
+# The partition branch and the trunk are balanced already and stay as built.
+guard_clock_slew {clk_port_buffer clk_trunk_* pclk_port_buffer pclk_trunk_* partition_clock_* u_part*_clock_*} output
 set output_sinks [output_control_pins]
 foreach gate [output_stage_gates] {
     lappend output_sinks {*}[sink_pins [lindex [gate_tree $gate] 1]]

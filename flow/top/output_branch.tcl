@@ -283,6 +283,17 @@ proc flatten_gate_tree {gate name} {
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
     }
+    # The gate stands at the middle of its buffers: where placement left
+    # them, 20 to 25 fF of wire gave their inputs 170 to 196 ps edges at SS
+    # (top_tree_7, checks_12).
+    set x 0
+    set y 0
+    foreach iterm [net_loads $gclk] {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
     $gate swapMaster [[ord::get_db] findMaster $::output_gate_master]
     puts [format "gate %s: %d buffers replaced by %d over %d registers" \
               [$gate getName] [llength $buffers] $count [llength $sinks]]
