@@ -55,10 +55,10 @@ def main():
     lines = ["# Clock insertion of sdm_mapbank at its clk pin",
              f"# Written by flow/handoff/clock_insertion.py from {args.views}/sdm_mapbank_*.insertion",
              "# (flow/mapbank/views.tcl, one session a corner)", "",
-             "The insertion is the mean clock arrival at the partition's registers, measured from the clk pin",
-             "on the routed partition with its extracted parasitics. The top's clock tree delivers clk to each",
-             "copy's pin this much earlier than to its own registers. The Liberty view's max_clock_tree_path",
-             "is the latest register instead.", "",
+             "The insertion is the mean clock arrival, without derates, at the partition's port registers",
+             "(those that face a port), measured from the clk pin on the routed partition with its extracted",
+             "parasitics. The top's clock tree delivers clk to each copy's pin this much earlier than to the",
+             "registers that face it. The Liberty view's max_clock_tree_path is the latest register instead.", "",
              f"{'corner':<8}{'view':<26}{'conditions':<16}{'ps':>10}", *rows]
     out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines[-4:]))

@@ -76,7 +76,10 @@ puts "eco: [dict size $touched] nets to route again"
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-set neighbours [neighbour_nets $block $places 2.0]
+# Only the cells that abut a changed one lose their wires: with a reach of
+# 2 um, 711 changed nets took 12,319 others along (top_fix_test_1), and the
+# first router pass went as slowly as a full route's.
+set neighbours [neighbour_nets $block $places 0.0]
 puts "eco: [dict size $neighbours] nets of cells beside them"
 destroy_wires [dict values [dict merge $touched $neighbours]]
 route_with_overflow eco {
