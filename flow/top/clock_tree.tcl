@@ -232,12 +232,10 @@ proc clock_tree_buffers {skip} {
         foreach iterm [net_loads $net] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] || [string match ICG* $master]} {
-                set output [$inst getFirstOutput]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
+            if {![string match BUF* $master] && ![string match ICG* $master]} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lappend nets [$output getNet]
             if {![string match BUF* $master]} continue
             set excluded 0
             foreach pattern $skip {
