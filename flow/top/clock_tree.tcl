@@ -212,10 +212,16 @@ proc retap_gates {gates} {
 # whose loads see an edge over the guard (ps, SS, placement estimate) is
 # sized up, and one at the largest size is split: a copy of it on the same
 # input drives the half of its loads along the longer side of their box, and
-# each of the two stands at the middle of its half. A split keeps the number
-# of stages on every path, so it moves the loads' arrivals by a few ps only.
+# each of the two stands a quarter of the way from the old place towards the
+# middle of its half. A split keeps the number of stages on every path, so it
+# moves the loads' arrivals by a few ps only. Placed at the middle of their
+# halves, the copies lengthened their input nets so much that the splits
+# went up the tree level by level: after ten rounds on top_tree_7's tree,
+# nine buffers of its top levels were still over, up to 176.8 ps
+# (guard_test_2).
 set ::tap_sizes   {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::slew_guard  45.0
+set ::split_step  0.25
 
 # The buffers of the trees of clk and pclk, walked from the ports, with the
 # names that the guard leaves alone
@@ -277,6 +283,7 @@ proc split_clock_buffer {buffer name} {
     $net setSigType CLOCK
     [$copy findITerm A] connect [[$buffer findITerm A] getNet]
     [$copy findITerm Y] connect $net
+    lassign [$buffer getLocation] driver_x driver_y
     foreach {inst part} [list $buffer [lrange $order 0 [expr {$half - 1}]] \
                               $copy [lrange $order $half end]] {
         set x 0
@@ -290,18 +297,45 @@ proc split_clock_buffer {buffer name} {
             incr x $load_x
             incr y $load_y
         }
-        $inst setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+        set x [expr {$x / [llength $part]}]
+        set y [expr {$y / [llength $part]}]
+        $inst setLocation [expr {$driver_x + int($::split_step * ($x - $driver_x))}] \
+                          [expr {$driver_y + int($::split_step * ($y - $driver_y))}]
         $inst setPlacementStatus PLACED
     }
     return 1
 }
 
+# A buffer with one load that no size serves drives it through a repeater
+# halfway along the wire. Three such wires were left on top_tree_7's tree
+# (guard_test_3), up to 82.0 ps.
+proc repeat_clock_wire {buffer name} {
+    set output [[$buffer findITerm Y] getNet]
+    set loads [net_loads $output]
+    if {[llength $loads] != 1} { return 0 }
+    set block [ord::get_db_block]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    set load [lindex $loads 0]
+    $load disconnect
+    $load connect $net
+    [$repeater findITerm A] connect $output
+    [$repeater findITerm Y] connect $net
+    lassign [$buffer getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    $repeater setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $repeater setPlacementStatus PLACED
+    return 1
+}
+
 proc guard_clock_slew {skip label} {
     set splits 0
-    for {set round 1} {$round <= 4} {incr round} {
+    for {set round 1} {$round <= 10} {incr round} {
         sta::worst_slack_cmd max
         set resized 0
         set split 0
+        set repeated 0
         set over 0
         foreach buffer [clock_tree_buffers $skip] {
             set net [[$buffer findITerm Y] getNet]
@@ -314,11 +348,23 @@ proc guard_clock_slew {skip label} {
             } elseif {[split_clock_buffer $buffer ${label}_split_$splits]} {
                 incr splits
                 incr split
+            } elseif {[repeat_clock_wire $buffer ${label}_repeater_$splits]} {
+                incr splits
+                incr repeated
             }
         }
         estimate_parasitics -placement
-        puts "clock slew guard $label, round $round: $over buffers over $::slew_guard ps, $resized sized up, $split split"
+        puts "clock slew guard $label, round $round: $over buffers over $::slew_guard ps, $resized sized up, $split split, $repeated repeated"
         if {!$over} break
+    }
+    sta::worst_slack_cmd max
+    foreach buffer [clock_tree_buffers $skip] {
+        set net [[$buffer findITerm Y] getNet]
+        set worst [worst_load_slew $net]
+        if {$worst > $::slew_guard} {
+            puts [format "clock slew guard %s: %s (%s) still %.1f ps at %d loads" $label \
+                      [$buffer getName] [[$buffer getMaster] getName] $worst [llength [net_loads $net]]]
+        }
     }
 }
 
