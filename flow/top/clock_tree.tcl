@@ -497,20 +497,25 @@ proc net_loads {net} {
     return $loads
 }
 
-proc balance_partitions {iterms trunk root insertion} {
-    set registers [top_register_pins]
+# The copies' offset from the register mean is taken as the mean of its SS
+# and FF values, since the top's buffers and the partition's tree scale
+# apart between the corners: balanced at SS alone, the copies sat +11 ps
+# at SS and +19 ps at FF (top_l, first clock tree stage).
+proc balance_partitions {iterms trunk root insertions} {
     set step 20.0
     set last ""
     for {set stage 0} {$stage < 16} {incr stage} {
         estimate_parasitics -placement
-        sta::worst_slack_cmd max
-        set partitions [lmap iterm $iterms {
-            expr {[slow_arrival [iterm_pin $iterm]] + $::late_derate * $insertion}}]
-        set partition_mean [expr {[tcl::mathop::+ {*}$partitions] / [llength $partitions]}]
-        set mean [slow_mean $registers]
-        set offset [expr {$partition_mean - $mean}]
-        puts [format "balance, stage %d: partitions %.1f ps, registers %.1f ps, offset %+.1f ps" \
-                  $stage $partition_mean $mean $offset]
+        set offsets {}
+        foreach scene {slow fast} {
+            set arrivals [partition_arrivals $iterms $scene [dict get $insertions $scene]]
+            lappend offsets [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] -
+                                   [register_mean $scene]}]
+        }
+        lassign $offsets slow_offset fast_offset
+        set offset [expr {($slow_offset + $fast_offset) / 2.0}]
+        puts [format "balance, stage %d: offset %+.1f ps at SS, %+.1f ps at FF, mean %+.1f ps" \
+                  $stage $slow_offset $fast_offset $offset]
         if {$last ne ""} {
             set step [expr {abs($offset - $last)}]
             if {$step < 2.0} {

@@ -89,7 +89,7 @@ detailed_placement -max_displacement $legal_reach
 
 set insertions [dict create slow [view_insertion $::env(TOP_MACRO_LIB_SLOW)] \
                             fast [view_insertion $::env(TOP_MACRO_LIB_FAST)]]
-balance_partitions $partition_iterms $trunk $partition_root [dict get $insertions slow]
+balance_partitions $partition_iterms $trunk $partition_root $insertions
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 report_partition_clocks $partition_iterms $insertions
