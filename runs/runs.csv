@@ -118,3 +118,7 @@ mapbank_j_views,sdm_mapbank,views,n/a,n/a,n/a,n/a,n/a,n/a,fee9064,"views of mapb
 signoff_mapbank_4,sdm_mapbank,signoff,11.4,n/a,6.6,n/a,n/a,n/a,1c064b0,"signoff --only parasitics,slack,electrical,clocks on mapbank_j with the SDC of fa20ee1 (60 ps clock-path limit, 30 ps clk edge), 13 min at -j 8: all four PASS (SIGNOFF PARTIAL); setup +11.4 ps, hold +6.6 ps; electrical 13 of 13 with the clock limit; port skew 25.8 ps, clock skew 45.9 ps, clock-pin slew 38.7 ps at TT"
 handoff_1,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,7cd2789,"make handoff on top_finish_4 and mapbank_route_5 (flat sessions of checks_8) at -j2: 31 views and FILES.txt in 6 min 36 s, GDS checks pass with fakeram_256x64 allowed as a black box (the kit has no layout for it), port budget table with 165 copy delays outside their budgets; test-handoff 11 of 11 and 7 of 7 with doctored inputs failing"
 test_stamps_1,both,test,n/a,n/a,n/a,n/a,n/a,n/a,8c92e7d,"make test-stage-stamps on empty stage outputs: 11 of 11, a touched checkout redoes no stage, a changed script or view redoes its stage and the later ones; doctored makefiles (a dated prerequisite, stamps without +) fail"
+guard_test_1,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,dbf841b,"clock slew guard (sizing and splits at the middle of each half) on top_tree_7's tree (top_k3, 5_cts_tree, placement estimate): stopped on a buffer with an unconnected output; fixed in 9963ee4"
+guard_test_2,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,9963ee4+uncommitted,"clock slew guard on top_k3's tree, 10 rounds: 43 buffers over 45 ps before, 9 left after, up to 176.8 ps at the tree builder's top levels, since copies at the middle of their halves lengthened their input nets"
+guard_test_3,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,9963ee4+uncommitted,"clock slew guard with copies a quarter of the way to their halves: 43 over 45 ps before, 3 left after 10 rounds, all with one load (82.0 ps worst)"
+guard_test_4,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,0fde236,"clock slew guard with a repeater on single-load wires (the committed guard): 43 over 45 ps before, 0 left after 10 rounds"

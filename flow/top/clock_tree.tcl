@@ -105,28 +105,46 @@ proc gate_sinks {gate} {
     return $pins
 }
 
-# The tree's buffers above a cell's clock input, nearest first, up to a
-# reach in um from the cell. With the gates' own subtrees a level deep,
-# 80 um reaches far enough; at 150 um the moved gates' wires gave their
-# inputs up to 190 ps edges (top_tree_6).
+# The buffers of clk's tree ahead of every gate, within a reach in um of a
+# gate. With the gates' own subtrees a level deep, 80 um reaches far enough;
+# at 150 um the moved gates' wires gave their inputs up to 190 ps edges
+# (top_tree_6). Each gate stands at the middle of its own buffers
+# (flatten_gate_tree), so its taps are taken from around that place and
+# not only above the tap that the tree builder gave it: with the latter,
+# two dispatch gates far from their registers found no tap in reach and
+# their registers came 87 ps after the mean (top_l, first clock tree stage,
+# checks_l).
 set ::gate_reach 80.0
 
-proc clock_ancestors {iterm} {
-    lassign [[$iterm getInst] getLocation] x y
-    set reach [ord::microns_to_dbu $::gate_reach]
-    set ancestors {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set buffer [$driver getInst]
-        if {![string match BUF* [[$buffer getMaster] getName]]} break
-        lassign [$buffer getLocation] buffer_x buffer_y
-        if {abs($buffer_x - $x) + abs($buffer_y - $y) > $reach} break
-        lappend ancestors $buffer
-        set net [[$buffer findITerm A] getNet]
+proc ungated_clock_buffers {} {
+    set buffers {}
+    set nets [list [[ord::get_db_block] findNet clk]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend buffers $inst
+            lappend nets $output
+        }
     }
-    return $ancestors
+    return $buffers
+}
+
+proc nearby_taps {gate buffers} {
+    lassign [$gate getLocation] x y
+    set reach [ord::microns_to_dbu $::gate_reach]
+    set taps {}
+    foreach buffer $buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        if {abs($buffer_x - $x) + abs($buffer_y - $y) <= $reach} {
+            lappend taps $buffer
+        }
+    }
+    return $taps
 }
 
 proc output_arrival {buffer scene} {
@@ -167,9 +185,21 @@ proc top_register_pins {} {
 # the gate's own delay comes nearest the mean. A move shifts the mean, so the
 # passes go on until no gate moves.
 proc retap_gates {gates} {
+    # A gate below another gate keeps its tap, so that it stays gated.
+    set buffers [ungated_clock_buffers]
+    set ungated [dict create]
+    foreach buffer $buffers {
+        dict set ungated [$buffer getName] 1
+    }
     set ancestors {}
     foreach gate $gates {
-        dict set ancestors [$gate getName] [clock_ancestors [$gate findITerm CLK]]
+        set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
+        if {$tap ne "NULL" && [dict exists $ungated [[$tap getInst] getName]]} {
+            dict set ancestors [$gate getName] [nearby_taps $gate $buffers]
+        } else {
+            puts "gate taps: [$gate getName] is not on clk's ungated tree and keeps its tap"
+            dict set ancestors [$gate getName] {}
+        }
     }
     set registers [top_register_pins]
     for {set pass 1} {$pass <= 8} {incr pass} {
