@@ -122,3 +122,4 @@ guard_test_1,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,dbf841b,"clock slew guard (sizing
 guard_test_2,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,9963ee4+uncommitted,"clock slew guard on top_k3's tree, 10 rounds: 43 buffers over 45 ps before, 9 left after, up to 176.8 ps at the tree builder's top levels, since copies at the middle of their halves lengthened their input nets"
 guard_test_3,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,9963ee4+uncommitted,"clock slew guard with copies a quarter of the way to their halves: 43 over 45 ps before, 3 left after 10 rounds, all with one load (82.0 ps worst)"
 guard_test_4,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,0fde236,"clock slew guard with a repeater on single-load wires (the committed guard): 43 over 45 ps before, 0 left after 10 rounds"
+signoff_mapbank_5,sdm_mapbank,signoff,11.4,0.0,6.6,n/a,0,9071.9,710208b,"full signoff run on mapbank_j at -j 4 (73 min): SIGNOFF PASS with 29 checks passed; hold +25.6 ps at SS; IR 0.28%; power 30.22 mW; clock-pin slew 38.7 ps; see runs/signoff_mapbank_5.rst"

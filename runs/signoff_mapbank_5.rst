@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. signoff_mapbank_5.rst : partition sign-off on run mapbank_j
+.. ===========================================================================
+
+=====================================================================
+Run signoff_mapbank_5: the rebuilt partition signs off
+=====================================================================
+
+1. Run
+======
+
+``signoff run signoff/sdm_mapbank.toml --out build/signoff/so_mapbank_5 -j 4``
+ran in the checkout at commit 710208b, whose ``build/mapbank`` held run
+mapbank_j (final database, GDS and synthesized netlist; the clock stages of
+runs/clock_tree.rst section 2 on mapbank_route_5's placement). The SDC is
+the one with the 60 ps clock-path limit and the 30 ps ``clk`` edge. It
+started at 00:47 and ended at 02:00 (4,415 s), beside the top's clock tree
+trials.
+
+2. Verdict
+==========
+
+The command's last line::
+
+    SIGNOFF PASS sdm_mapbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Selected lines::
+
+    PASS  lvs          7 of 7 items passed, 449 s
+    PASS  electrical   13 of 13 items passed, 1284 s
+    PASS  slack        36 of 36 items passed, 1288 s
+    PASS  clocks       10 of 10 items passed, 1883 s
+    PASS  ir           2 of 2 items passed, 3214 s
+    PASS  gatesim      22 of 22 items passed, 3552 s
+    PASS  drc          3 of 3 items passed, 4263 s
+    PASS  mutants      2 of 2 items passed, 4415 s
+    PASS  record       20 of 20 items passed, 0 s
+
+From report.json:
+
+==========================  ==========================  ======================
+Figure                      signoff_mapbank_3           signoff_mapbank_5
+                            (mapbank_route_5)           (mapbank_j)
+==========================  ==========================  ======================
+setup slack, func SS        +5.9 ps                     +11.4 ps
+hold slack, func FF         +5.7 ps                     +6.6 ps
+hold slack, func SS         +26.1 ps                    +25.6 ps
+clock skew                  not read                    45.9 ps
+port skew                   not read                    25.8 ps
+clock-pin slew              not read                    38.7 ps
+IR drop, VDD                0.28 %                      0.28 %
+power, TT                   30.13 mW                    30.22 mW
+wire length                 450,873 um                  449,789 um
+placed cells                not read                    65,268
+utilization                 not read                    54.4 %
+==========================  ==========================  ======================
+
+The notes that the command printed leave the same things out as in run
+signoff_mapbank_3: the SRAM macro is a black box in LVS and DRC, its power
+comes from Liberty only, ASAP7 has no LVS deck, and rtl compares with
+scan_en = 0 and test_mode = 0.
+
+3. Not checked
+==============
+
+* mapbank_j's stages up to placement were taken from mapbank_route_5 (built
+  with the SDC before the 60 ps clock-path limit), so this layout is not
+  what a clean checkout builds. A clean build of the partition at commit
+  0fde236 was started in this session (run clean_s13); its result is
+  recorded in runs.csv.
