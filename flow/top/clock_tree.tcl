@@ -108,10 +108,11 @@ proc gate_sinks {gate} {
 # The buffers of clk's tree ahead of every gate, within a reach in um of a
 # gate. With the gates' own subtrees a level deep, 80 um reaches far enough;
 # at 150 um the moved gates' wires gave their inputs up to 190 ps edges
-# (top_tree_6). Each gate stands at the middle of its own buffers
-# (flatten_gate_tree), so its taps are taken from around that place and
-# not only above the tap that the tree builder gave it: with the latter,
-# two dispatch gates far from their registers found no tap in reach and
+# (top_tree_6). A gate chooses among the buffers above its tap within the
+# reach. Each gate now stands at the middle of its own buffers
+# (flatten_gate_tree), and one whose tap is then out of reach chooses among
+# all buffers of clk's ungated tree within the reach instead: two dispatch
+# gates far from their registers had found nothing above their taps, and
 # their registers came 87 ps after the mean (top_l, first clock tree stage,
 # checks_l).
 set ::gate_reach 80.0
@@ -132,6 +133,24 @@ proc ungated_clock_buffers {} {
         }
     }
     return $buffers
+}
+
+proc clock_ancestors {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [ord::microns_to_dbu $::gate_reach]
+    set ancestors {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        lassign [$buffer getLocation] buffer_x buffer_y
+        if {abs($buffer_x - $x) + abs($buffer_y - $y) > $reach} break
+        lappend ancestors $buffer
+        set net [[$buffer findITerm A] getNet]
+    }
+    return $ancestors
 }
 
 proc nearby_taps {gate buffers} {
@@ -192,15 +211,25 @@ proc retap_gates {gates} {
         dict set ungated [$buffer getName] 1
     }
     set ancestors {}
+    set far 0
     foreach gate $gates {
         set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
-        if {$tap ne "NULL" && [dict exists $ungated [[$tap getInst] getName]]} {
+        set above [clock_ancestors [$gate findITerm CLK]]
+        if {[llength $above]} {
+            dict set ancestors [$gate getName] $above
+        } elseif {$tap ne "NULL" && [dict exists $ungated [[$tap getInst] getName]]} {
             dict set ancestors [$gate getName] [nearby_taps $gate $buffers]
+            incr far
         } else {
             puts "gate taps: [$gate getName] is not on clk's ungated tree and keeps its tap"
             dict set ancestors [$gate getName] {}
         }
     }
+    puts "gate taps: $far of [llength $gates] gates out of reach of their tap take one nearby"
+    # Each gate moves at most twice: with every buffer in reach to choose
+    # from, 80 of 112 gates still moved in the eighth pass (top_l, second
+    # clock tree stage).
+    set moved [dict create]
     set registers [top_register_pins]
     for {set pass 1} {$pass <= 8} {incr pass} {
         sta::worst_slack_cmd max
@@ -208,6 +237,7 @@ proc retap_gates {gates} {
         set moves 0
         foreach gate $gates {
             set name [$gate getName]
+            if {[dict exists $moved $name] && [dict get $moved $name] >= 2} continue
             set input [$gate findITerm CLK]
             set tap [[[$input getNet] getFirstOutput] getInst]
             set tap_arrival [slow_arrival [get_pins [$tap getName]/Y]]
@@ -225,6 +255,7 @@ proc retap_gates {gates} {
             if {[$input getNet] ne $net} {
                 $input disconnect
                 $input connect $net
+                dict incr moved $name
                 incr moves
             }
         }
