@@ -48,7 +48,7 @@ hold slack, func SS         +26.1 ps                    +25.6 ps
 clock skew                  not read                    45.9 ps
 port skew                   not read                    25.8 ps
 clock-pin slew              not read                    38.7 ps
-IR drop, VDD                0.28 %                      0.28 %
+IR drop, VDD and VSS        0.28 % and 0.26 %           0.28 % and 0.26 %
 power, TT                   30.13 mW                    30.22 mW
 wire length                 450,873 um                  449,789 um
 placed cells                not read                    65,268

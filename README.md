@@ -36,7 +36,7 @@ so they are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock, partition | 943 ps, setup at SS, hold at FF and SS | setup +5.9 ps at SS, hold +5.7 ps at FF and +26.1 ps at SS | signoff_mapbank_3 (7a1ab8c) |
+| Clock, partition | 943 ps, setup at SS, hold at FF and SS | setup +11.4 ps at SS, hold +6.6 ps at FF and +25.6 ps at SS | signoff_mapbank_5 (710208b) |
 | Clock, top | 943 ps, setup at SS, hold at FF and SS | setup -1.7 ps at SS on 2 smoother paths, hold met at every corner (+1.6 ps at FF) | signoff_top_7 (3a13e84) |
 | Clock uncertainty | setup 28 ps, hold 8 ps | 28 ps and 8 ps on both clocks in both modes, sign-off's sdc check passes at both levels | signoff_mapbank_3 (7a1ab8c), signoff_top_7 (3a13e84) |
 | Lookup round trip | at most 8 cycles to the farthest bank | 8 cycles from every lane to every bank | `make bench-x` on the frozen RTL (c8776bd), passing in CI run ci_3a13e84 (3a13e84) |
@@ -44,11 +44,11 @@ so they are estimates.
 | Partition utilization and layers | 53%, signals on M1 to M6 | 54.4% routed, signals on M2 to M6 | checks_8 (3a13e84), signoff_mapbank_3 (7a1ab8c) |
 | Die and channels | square, channels at most 12 um, signals up to M7, power on M8 and M9 | 658.26 um square, channels 11.93 to 11.98 um, signals on M2 to M7, mesh on M8 and M9 | checks_8 (3a13e84), signoff_top_7 (3a13e84) |
 | SLVT share | at most 32% of cells | 18.6% in the partition, 8.3% in the top, 17.6% over the die | checks_8 (3a13e84) |
-| Static IR drop | 3% per rail, 0.5% in a partition and 2.5% on the top | partition 0.28% VDD and 0.26% VSS, top 1.01% and 0.98%, sum 1.29% and 1.24% | signoff_mapbank_3 (7a1ab8c), signoff_top_7 (3a13e84) |
+| Static IR drop | 3% per rail, 0.5% in a partition and 2.5% on the top | partition 0.28% VDD and 0.26% VSS, top 1.01% and 0.98%, sum 1.29% and 1.24% | signoff_mapbank_5 (710208b), signoff_top_7 (3a13e84) |
 | Partition port budgets in every placement | 60% of the period outside, earliest delay at least 0, boundary clocks within 47 ps of their mean | fail at every copy, earliest delay down to -52.7 ps, latest 614.2 ps against 565.8 ps, boundary clocks 71.2 ps at SS and 52.9 ps at FF | checks_8 (3a13e84) |
 | Flat timing | setup and hold met at SS and FF in both modes, extracted | setup -1.7 ps at SS on the 2 smoother paths, hold -3.2 ps at FF on 20 `lke_entry` inputs of `u_part0` | checks_9 (f262755) |
 | Clock slew | 60 ps at every clock pin at SS (both SDCs) | 302 pins over, worst 142.7 ps at the top's leaf buffers, 70.6 ps at the SRAM clock gates, 104.2 ps at `u_part0`'s clock port buffer | checks_9 (f262755) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, on the SDC before the clock slew limit | signoff_mapbank_3 (7a1ab8c) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, with the 60 ps clock-path limit, on the layout of run mapbank_j | signoff_mapbank_5 (710208b) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, slack and electrical fail | signoff_top_7 (3a13e84) |
 | Sign-off scripts | every script passes | flat timing, project targets (8 of 42) and clock slew fail, both scan simulations pass | checks_9 (f262755) |
 
