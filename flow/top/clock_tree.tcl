@@ -113,8 +113,8 @@ proc gate_sinks {gate} {
 # (flatten_gate_tree), and one whose tap is then out of reach chooses among
 # all buffers of clk's ungated tree within the reach instead: two dispatch
 # gates far from their registers had found nothing above their taps, and
-# their registers came 87 ps after the mean (top_l, first clock tree stage,
-# checks_l).
+# their registers came 87 ps after the mean (top_tree_8,
+# checks_13).
 set ::gate_reach 80.0
 
 proc ungated_clock_buffers {} {
@@ -227,7 +227,7 @@ proc retap_gates {gates} {
     }
     puts "gate taps: $far of [llength $gates] gates out of reach of their tap take one nearby"
     # Each gate moves at most twice: with every buffer in reach to choose
-    # from, 80 of 112 gates still moved in the eighth pass (top_l, second
+    # from, 80 of 112 gates still moved in the eighth pass (top_tree_10,
     # clock tree stage).
     set moved [dict create]
     set registers [top_register_pins]
@@ -262,6 +262,51 @@ proc retap_gates {gates} {
         estimate_parasitics -placement
         puts [format "gate taps, pass %d: %d of %d gates moved, register mean %.1f ps at SS" \
                   $pass $moves [llength $gates] $mean]
+        if {!$moves} break
+    }
+    retap_far_gates $gates $buffers $ungated $registers
+}
+
+# A gate whose registers still lie more than gate_window (ps, SS) from the
+# mean may take any buffer of clk's ungated tree within the reach, in up to
+# three passes. After the passes above, four result gates of one station
+# kept their registers 43 to 62 ps after the mean, since no buffer above
+# their taps within the reach was early enough (top_tree_11,
+# checks_14).
+set ::gate_window 15.0
+
+proc retap_far_gates {gates buffers ungated registers} {
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        sta::worst_slack_cmd max
+        set mean [slow_mean $registers]
+        set far 0
+        set moves 0
+        foreach gate $gates {
+            set input [$gate findITerm CLK]
+            set tap [[[$input getNet] getFirstOutput] getInst]
+            if {![dict exists $ungated [$tap getName]]} continue
+            set tap_arrival [slow_arrival [get_pins [$tap getName]/Y]]
+            set delay [expr {[slow_mean [gate_sinks $gate]] - $tap_arrival}]
+            set error [expr {abs($tap_arrival + $delay - $mean)}]
+            if {$error <= $::gate_window} continue
+            incr far
+            set best [list [expr {$error - 3.0}] $tap]
+            foreach buffer [nearby_taps $gate $buffers] {
+                set error [expr {abs([slow_arrival [get_pins [$buffer getName]/Y]] + $delay - $mean)}]
+                if {$error < [lindex $best 0]} {
+                    set best [list $error $buffer]
+                }
+            }
+            set net [[[lindex $best 1] findITerm Y] getNet]
+            if {[$input getNet] ne $net} {
+                $input disconnect
+                $input connect $net
+                incr moves
+            }
+        }
+        estimate_parasitics -placement
+        puts [format "gate taps, far pass %d: %d gates over %.0f ps from the mean, %d moved" \
+                  $pass $far $::gate_window $moves]
         if {!$moves} break
     }
 }
@@ -561,7 +606,7 @@ proc net_loads {net} {
 # The copies' offset from the register mean is taken as the mean of its SS
 # and FF values, since the top's buffers and the partition's tree scale
 # apart between the corners: balanced at SS alone, the copies sat +11 ps
-# at SS and +19 ps at FF (top_l, first clock tree stage).
+# at SS and +19 ps at FF (top_tree_8).
 proc balance_partitions {iterms trunk root insertions} {
     set step 20.0
     set last ""
