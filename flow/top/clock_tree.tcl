@@ -227,8 +227,7 @@ proc retap_gates {gates} {
     }
     puts "gate taps: $far of [llength $gates] gates out of reach of their tap take one nearby"
     # Each gate moves at most twice: with every buffer in reach to choose
-    # from, 80 of 112 gates still moved in the eighth pass (top_tree_10,
-    # clock tree stage).
+    # from, 80 of 112 gates still moved in the eighth pass (top_tree_10).
     set moved [dict create]
     set registers [top_register_pins]
     for {set pass 1} {$pass <= 8} {incr pass} {
