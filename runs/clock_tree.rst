@@ -210,8 +210,90 @@ clocks checks pass on it with the new SDC (run signoff_mapbank_4,
 ``--only``): 13 of 13 electrical items with the 60 ps clock-path limit,
 port skew 25.8 ps and clock-pin slew 38.7 ps at TT.
 
-9. Not done
-===========
+9. Clock slew guard
+===================
+
+Top_tree_7's edges were read again from its flat SPEF (checks_12). The
+234 leaf-buffer inputs over 60 ps hang on the tree builder's last H-tree
+level, BUFx12 drivers of 25 to 39 fF whose nets span 70 um or more, such
+as ``clknet_5_2_0_clk_trunk_5_clk`` (38.8 fF, ten leaf buffers, one wire
+segment of 1.5 kohm). The tree builder sizes its levels for the Liberty
+limit, not for the SDC's 60 ps. The BUFx24 inputs below the gates (up to
+196.5 ps) sat on 28.7 to 30.0 fF nets of which 20 to 25 fF were wire: the
+gates stood far from their registers.
+
+Changes (commits dbf841b to 0fde236):
+
+* Each flattened gate stands at the middle of its buffers.
+* A guard walks the trees of clk and pclk from the ports, and sizes up
+  (BUFx12, BUFx16f, BUFx24) every buffer whose loads see more than 45 ps
+  at SS on the placement estimate. A buffer at the largest size is split:
+  a copy on the same input takes the half of its loads along the longer
+  side of their box. A buffer with one load gets a repeater halfway. Up to
+  ten rounds; what is left is listed in the log.
+* The guard runs after the gate taps on the whole register tree, trunk
+  included, and again on the output stage before its pad stages.
+
+Trials of the guard alone on top_tree_7's database (probes, placement
+estimate, 45 ps guard):
+
+=============  =====================================  ==========================
+Probe          Split copies                           Left after the last round
+=============  =====================================  ==========================
+guard_test_2   at the middle of each half, 10 rounds  9 buffers, up to 176.8 ps
+guard_test_3   a quarter of the way to their half     3 single-load wires, 82.0 ps
+guard_test_4   as guard_test_3, repeaters on single   0
+               loads (committed)
+=============  =====================================  ==========================
+
+Copies at the middle of their halves lengthened their input nets, and the
+splits went up the tree level by level; a quarter of the way keeps the
+input nets short.
+
+10. Balance at SS and FF, and gate taps
+=======================================
+
+Top_tree_8 (commit 0fde236, views of mapbank_j, run top_l's clock tree
+stage) balanced the copies at SS alone and stopped at +11.5 ps at SS and
++19.5 ps at FF. The balance now takes the mean of the two offsets
+(commit 811ef6a): top_tree_9 stopped at -11.9 ps at SS and +5.3 ps at FF.
+
+Flat timing of top_tree_8 (checks_13, func SS) put two dispatch gates'
+registers 87 ps after the mean: once at the middle of their buffers, the
+gates were out of the 80 um reach of their taps and of every buffer above
+them, so they kept their taps. Letting every gate choose among all
+buffers of clk's ungated tree within 80 um (top_tree_10) did not settle:
+80 of 112 gates still moved in the eighth pass, and the stage was stopped.
+Top_tree_11 (commit 8db46f7) lets only a gate whose tap is out of reach
+choose among nearby buffers (two gates), and each gate move at most twice;
+it settled in six passes.
+
+Flat timing of top_tree_11 (checks_14, placement estimate at the top,
+mapbank_j extracted, clocks propagated), worst distance of a boundary
+register from its copy's mean:
+
+========  ==========  ==========
+Copy      func SS     func FF
+========  ==========  ==========
+u_part0   36.8        19.2
+u_part1   27.6        19.4
+u_part2   34.8        22.5
+u_part3   38.6        24.8
+u_part4   62.1        39.7
+u_part5   31.3        23.6
+u_part6   41.0        29.3
+u_part7   39.8        23.6
+========  ==========  ==========
+
+Seven of eight copies are within 47 ps at SS, and all eight at FF. In
+``u_part4`` the 288 ``g_result[].stored`` registers of one station, behind
+four result gates, come 43 to 62 ps after the mean. No clock pin of
+either level is over 60 ps at SS or FF: the top's worst is 44.4 ps and
+the partition's 46.0 ps. Setup and hold in these sessions are not
+judged, since the top is not yet repaired at this point of the stage.
+
+11. Not done
+============
 
 * The top's tree meets neither the 60 ps edge at SS (section 7) nor the
   window in four copies. The tree builder's leaf nets are not held to

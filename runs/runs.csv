@@ -123,3 +123,9 @@ guard_test_2,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,9963ee4+uncommitted,"clock slew g
 guard_test_3,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,9963ee4+uncommitted,"clock slew guard with copies a quarter of the way to their halves: 43 over 45 ps before, 3 left after 10 rounds, all with one load (82.0 ps worst)"
 guard_test_4,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,0fde236,"clock slew guard with a repeater on single-load wires (the committed guard): 43 over 45 ps before, 0 left after 10 rounds"
 signoff_mapbank_5,sdm_mapbank,signoff,11.4,0.0,6.6,n/a,0,9071.9,710208b,"full signoff run on mapbank_j at -j 4 (73 min): SIGNOFF PASS with 29 checks passed; hold +25.6 ps at SS; IR 0.28%; power 30.22 mW; clock-pin slew 38.7 ps; see runs/signoff_mapbank_5.rst"
+top_tree_8,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,0fde236,"top_l's clock tree stage (top_k's global placement, repair and detailed placement again on mapbank_j's views) with the clock slew guard: 0 buffers over 45 ps after 10 rounds; copies balanced at SS to +11.5 ps, +19.5 ps at FF; tree kept as top_la"
+checks_13,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,0fde236,"flat func SS on top_tree_8 (placement estimate, mapbank_j extracted, clocks propagated): 0 clock pins over 60 ps (top 44.9 ps, partition 46.0 ps); boundary worst 87.0 ps (u_part0, two dispatch gates out of reach of their taps), 6 of 8 copies within 47 ps"
+top_tree_9,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,811ef6a,"as top_tree_8 with the copies balanced on the mean of their SS and FF offsets: -11.9 ps at SS, +5.3 ps at FF; tree kept as top_lb, not checked flat"
+top_tree_10,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,03c7f90,"every gate chooses among all ungated clk buffers within 80 um: 80 of 112 gates still moved in the eighth pass; stopped"
+top_tree_11,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,8db46f7,"only gates out of reach of their tap (2) choose nearby buffers, each gate moves at most twice: settled in 6 passes; guard 0 left; copies -9.0 ps at SS, +6.3 ps at FF; tree kept as top_lc"
+checks_14,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,8db46f7,"flat func SS and FF on top_tree_11: 0 clock pins over 60 ps at SS and FF (top 44.4 ps, partition 46.0 ps); boundary worst 62.1 ps at SS (u_part4, 288 result registers of one station), 7 of 8 copies within 47 ps at SS and 8 of 8 at FF (worst 39.7 ps); see runs/clock_tree.rst section 10"
