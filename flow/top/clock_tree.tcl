@@ -267,20 +267,23 @@ proc retap_gates {gates} {
 }
 
 # A gate whose registers still lie more than gate_window (ps, SS) from the
-# mean may take any buffer of clk's ungated tree within the reach, in up to
-# three passes. After the passes above, four result gates of one station
-# kept their registers 43 to 62 ps after the mean, since no buffer above
-# their taps within the reach was early enough (top_tree_11,
-# checks_14).
-set ::gate_window 15.0
+# mean may move once more, to any buffer of clk's ungated tree within the
+# reach, in up to three passes. After the passes above, four result gates
+# of one station kept their registers 43 to 62 ps after the mean, since no
+# buffer above their taps within the reach was early enough (top_tree_11,
+# checks_14). With a 15 ps window and no limit on moves, 54 gates were
+# outside it and about 50 moved in each of three passes (top_tree_12).
+set ::gate_window 30.0
 
 proc retap_far_gates {gates buffers ungated registers} {
+    set moved [dict create]
     for {set pass 1} {$pass <= 3} {incr pass} {
         sta::worst_slack_cmd max
         set mean [slow_mean $registers]
         set far 0
         set moves 0
         foreach gate $gates {
+            if {[dict exists $moved [$gate getName]]} continue
             set input [$gate findITerm CLK]
             set tap [[[$input getNet] getFirstOutput] getInst]
             if {![dict exists $ungated [$tap getName]]} continue
@@ -300,6 +303,7 @@ proc retap_far_gates {gates buffers ungated registers} {
             if {[$input getNet] ne $net} {
                 $input disconnect
                 $input connect $net
+                dict set moved [$gate getName] 1
                 incr moves
             }
         }
