@@ -129,3 +129,5 @@ top_tree_9,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,811ef6a,"as top_tree_8 with the copie
 top_tree_10,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,03c7f90,"every gate chooses among all ungated clk buffers within 80 um: 80 of 112 gates still moved in the eighth pass; stopped"
 top_tree_11,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,8db46f7,"only gates out of reach of their tap (2) choose nearby buffers, each gate moves at most twice: settled in 6 passes; guard 0 left; copies -9.0 ps at SS, +6.3 ps at FF; tree kept as top_lc"
 checks_14,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,8db46f7,"flat func SS and FF on top_tree_11: 0 clock pins over 60 ps at SS and FF (top 44.4 ps, partition 46.0 ps); boundary worst 62.1 ps at SS (u_part4, 288 result registers of one station), 7 of 8 copies within 47 ps at SS and 8 of 8 at FF (worst 39.7 ps); see runs/clock_tree.rst section 10"
+top_tree_12,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,7d6dc41,"tree-only probe on top_l's placement: a far pass lets gates over 15 ps from the mean take any nearby ungated buffer; 54 gates were outside the window and about 50 moved in each of three passes; stopped"
+top_tree_13,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,acb3713,"tree-only probe on top_l's placement: the far pass takes gates over 30 ps from the mean, each once: 29, 3 and 1 gates outside, 28, 2 and 0 moved; copies -7.3 ps at SS, +6.5 ps at FF; tree kept as top_le"
