@@ -292,12 +292,52 @@ either level is over 60 ps at SS or FF: the top's worst is 44.4 ps and
 the partition's 46.0 ps. Setup and hold in these sessions are not
 judged, since the top is not yet repaired at this point of the stage.
 
+Top_tree_11's own clock tree stage then ran on to global route (run
+top_l, commit 8db46f7 for the tree and 0c9a26c for global route): 4,794
+hold buffers at the clock tree stage; at global route no overflow, setup
+-14.9 ps at SS on 2 paths and hold +3.3 ps at FF, the register arrivals
+798 to 965 ps at SS (skew 166.4 ps). The worst setup path runs from the
+input ``llr_ready`` (613 ps of external delay after the clock's 873 ps) to
+``u_output_skid.llr_valid``, whose clock comes at 703 ps on the output
+stage's own run. Top_l was stopped before its detailed route, which would
+have run beside the partition's ECO (memory).
+
+After top_tree_11, 29 of 112 gates still had their registers more than
+30 ps from the mean, since the buffers above a tap step in levels of 20 to
+25 ps and the first passes choose only among them. A last pass lets those
+gates take any buffer of clk's ungated tree within 80 um, once each
+(commit acb3713). A 15 ps window with no limit on moves did not settle
+(top_tree_12: about 50 of 54 gates moved in each of three passes).
+Top_tree_13 (tree-only probe on top_l's placement) moved 28, 2 and 0 gates
+in its three passes. Flat timing of it (checks_15, as checks_14):
+
+========  ==========  ==========
+Copy      func SS     func FF
+========  ==========  ==========
+u_part0   26.9        19.3
+u_part1   27.6        19.9
+u_part2   35.2        25.0
+u_part3   44.7        27.2
+u_part4   34.4        22.6
+u_part5   33.3        24.1
+u_part6   38.0        28.8
+u_part7   37.3        25.1
+========  ==========  ==========
+
+All eight copies are within 47 ps at SS and at FF, and no clock pin of
+either level is over 60 ps at either corner (top 45.0 ps at SS). These
+are placement estimates at the top with the partition of run mapbank_j;
+nothing here is routed at the top.
+
 11. Not done
 ============
 
-* The top's tree meets neither the 60 ps edge at SS (section 7) nor the
-  window in four copies. The tree builder's leaf nets are not held to
-  60 ps, and the gates' moves and flattened levels add long clock wires.
-* The copies' offset at FF (+22 ps) is not split between the corners.
-* No top layout with these trees is routed, so nothing here is extracted
-  at the top, and neither level has run sign-off on them.
+* No top layout with these trees is routed, so the window and the clock
+  edges are read on placement estimates at the top only.
+* The tree of top_tree_13 has not run through the rest of its clock tree
+  stage (repair) or global route; the clean build of the top that started
+  in this session uses it.
+* The setup path from ``llr_ready`` into the output stage (-14.9 ps at
+  global route, top_l) is not read further.
+* The top's register arrivals spread 166 ps at SS after repair (top_l);
+  the hold buffer count (4,794) is above top_tree_5's 4,508.

@@ -131,3 +131,5 @@ top_tree_11,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,8db46f7,"only gates out of reach of 
 checks_14,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,8db46f7,"flat func SS and FF on top_tree_11: 0 clock pins over 60 ps at SS and FF (top 44.4 ps, partition 46.0 ps); boundary worst 62.1 ps at SS (u_part4, 288 result registers of one station), 7 of 8 copies within 47 ps at SS and 8 of 8 at FF (worst 39.7 ps); see runs/clock_tree.rst section 10"
 top_tree_12,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,7d6dc41,"tree-only probe on top_l's placement: a far pass lets gates over 15 ps from the mean take any nearby ungated buffer; 54 gates were outside the window and about 50 moved in each of three passes; stopped"
 top_tree_13,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,acb3713,"tree-only probe on top_l's placement: the far pass takes gates over 30 ps from the mean, each once: 29, 3 and 1 gates outside, 28, 2 and 0 moved; copies -7.3 ps at SS, +6.5 ps at FF; tree kept as top_le"
+checks_15,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,acb3713,"flat func SS and FF on top_tree_13 (placement estimate at the top, mapbank_j extracted, clocks propagated): all 8 copies within 47 ps (worst 44.7 ps at SS on u_part3, 28.8 ps at FF); 0 clock pins over 60 ps at SS and FF (top 45.0 ps); see runs/clock_tree.rst section 10"
+top_l,top,grt,-14.9,-19.4,3.3,0,n/a,8347.1,0c9a26c,"top on mapbank_j's views: top_k's global placement, repair and detailed placement again, top_tree_11's clock tree stage (4,794 hold buffers, setup -11.1 ps), global route with no overflow in 57 min; worst setup from llr_ready into u_output_skid (output stage clocked at 703 ps); stopped before detailed route"
