@@ -60,11 +60,33 @@ signoff_mapbank_3: the SRAM macro is a black box in LVS and DRC, its power
 comes from Liberty only, ASAP7 has no LVS deck, and rtl compares with
 scan_en = 0 and test_mode = 0.
 
-3. Not checked
+3. Clean build
 ==============
 
-* mapbank_j's stages up to placement were taken from mapbank_route_5 (built
-  with the SDC before the 60 ps clock-path limit), so this layout is not
-  what a clean checkout builds. A clean build of the partition at commit
-  0fde236 was started in this session (run clean_s13); its result is
-  recorded in runs.csv.
+mapbank_j's stages up to placement were taken from mapbank_route_5. To see
+whether a clean checkout builds the same layout, the partition was built
+again from synthesis in a fresh clone of commit 0fde236 with an empty
+build folder (run clean_s13: ``make mapbank-grt`` at 4 threads, then
+``make mapbank-views`` at 10 threads and ``make mapbank-gds``). Its final
+DEF, its final netlist and its slow Liberty view are byte for byte those
+of mapbank_j (equal MD5 sums), and its finish stage reads the same figures
+(setup +11.4 ps at SS, hold +6.6 ps at FF, 65,268 cells, 18.7% SLVT).
+Stage times of the clean build:
+
+=========  =========  =======
+Stage      Seconds    Threads
+=========  =========  =======
+synth      289        4
+floorplan  25         4
+pdn        112        4
+place      228        4
+cts        558        4
+grt        1,277      4
+route      4,775      10
+eco        3,259      10
+final      356        10
+views      376        10
+=========  =========  =======
+
+So this sign-off run stands for the layout that a clean checkout builds.
+The same command on the clean build's own files runs as signoff_mapbank_6.
