@@ -15,7 +15,7 @@ The routed top of run top_finish_4 (commit e8b5978), 658.26 um square. The
 picture is drawn from the top's own database, so the eight partitions appear
 as green blocks, with the spine's registers in orange and its other cells in
 blue. The partition's own routed layout is runs/mapbank_route.png (run
-mapbank_route_5).
+mapbank_j).
 
 The specification is [doc/specification.rst](doc/specification.rst), with the
 ports and registers in [doc/interface.rst](doc/interface.rst), the hand-off
@@ -65,8 +65,10 @@ Closed:
 * The RTL of both levels, frozen at commit 34ffc39 (specification, section
   13). Sign-off's bench, coverage and mutant checks pass at both levels
   (signoff_mapbank_3, signoff_top_7).
-* The partition routed to GDS with no marker and signed off (runs
-  mapbank_route_5 and signoff_mapbank_3).
+* The partition rebuilt with its new clock stages and the 60 ps clock-path
+  limit, routed to GDS with no marker and signed off (runs mapbank_j and
+  signoff_mapbank_5); a clean checkout builds it byte for byte (clean_s13).
+  Its SRAM clocks meet the flow's 50 ps window.
 * The top routed with no marker through its ECO, fix and finish stages to
   GDS (run top_finish_4), where sign-off passes DRC on the deck's sample,
   LVS, IR drop, equivalence, routing and gate-level simulation
@@ -77,53 +79,41 @@ Closed:
 
 Open:
 
-* The flow on main is ahead of the committed layout. Commits fa20ee1 to
-  3b4fdd9 rebuild both clock trees, add the clock and pin slew limits to the
-  SDCs and change the top's fix stage, and both layouts are being rebuilt
-  with them. The figures above come from the layouts of runs top_finish_4
-  and mapbank_route_5.
-* Top setup, -1.7 ps at SS on 2 smoother paths (signoff_top_7). The fix
-  stage of that layout routed every net again, which took setup from -8.3
-  to -11.0 ps (top_fix_1), and the finish stage's threshold swaps mend all
-  but these two, whose cells are all SLVT. The fix stage on main routes
-  only the changed nets and their neighbours (commit 3b4fdd9).
+* The committed top layout is still that of run top_finish_4, and the
+  figures above come from it. The top's flow on main rebuilds the clock
+  tree (a clock slew guard, gates at the middle of their registers with a
+  last pass to nearby taps, the copies balanced on their SS and FF offsets),
+  repairs placement by wire length against a limit on every pin, and
+  reroutes only the changed nets and those of abutting cells in its ECO and
+  fix stages. No top layout with it is routed yet. A clean build of the
+  top from synthesis started on the clean partition (run clean_s13) and is
+  recorded in runs/runs.csv as far as it got.
+* Top setup: -1.7 ps at SS on 2 smoother paths on the committed layout
+  (signoff_top_7), whose cause is the tree's skew (runs/smoother_path.rst).
+  On a trial top at global route (top_l, 0c9a26c) the worst path is
+  -14.9 ps at SS, from the input `llr_ready` into the output stage, whose
+  clock comes early on its own run; it is not read further.
 * Top slew, 354.0 ps against 320 ps at the far ends of 4 long spine wires
-  (signoff_top_7). The Liberty files limit slew only at the drivers'
-  outputs, so repair did not see these pins. The top's SDC now sets the
-  limit on every pin (commit 3b4fdd9), which has not run.
-* Flat hold, -3.2 ps at FF on 20 `lke_entry` inputs of `u_part0` (checks_9).
-  The views drove `clk` with a step, and a 15 to 30 ps edge raises those
-  hold checks by 3.7 to 6.1 ps (probe clk_slew_1). The partition SDC now
-  gives `clk` a 30 ps edge (commit fa20ee1).
-* Boundary clocks and port budgets (checks_8). The boundary registers of
-  `u_part3` lie up to 71.2 ps from their mean at SS against 47 ps, and
-  every copy fails its port budgets. The committed tree reached the eight
-  `clk` pins 50 ps apart and balanced them to the mean of all the
-  partition's registers. On main the copies hang on an H-tree of their own
-  and are balanced to the top's register mean by their port registers:
-  on the trial tree of run top_tree_6 (799d856) each copy meets its stations' mean
-  within 13.1 ps at SS, but the stations themselves spread from 56.1 ps
-  before to 51.4 ps after it, and four copies are still outside the window
-  (checks_11 (799d856), estimated top parasitics; runs/clock_tree.rst). At FF the
-  copies sit 22 ps after the register mean (top_tree_5, 4c01287). The partition
-  is rebuilt with its new clock stages (run mapbank_j, 78d0307: setup +11.4 ps at
-  SS, hold +6.6 ps at FF), and the top is not yet routed on these trees.
+  on the committed layout (signoff_top_7). The SDC on main limits every
+  pin, and placement repairs long wires (top_k: 544 slew and 156 wire
+  repairs); not yet routed.
+* Flat hold, -3.2 ps at FF on 20 `lke_entry` inputs of `u_part0` on the
+  committed layout (checks_9), whose views drove `clk` with a step. The
+  views on main carry the partition SDC's 30 ps edge; not yet read flat on
+  a routed top.
+* Boundary clocks and port budgets fail on the committed layout (71.2 ps
+  at SS, checks_8). On the trial tree of run top_tree_13 (acb3713) every
+  copy's boundary registers and the stations facing them lie within 44.7 ps
+  of their mean at SS and 28.8 ps at FF, against 47 ps (checks_15,
+  placement estimate at the top; runs/clock_tree.rst, section 10). The port
+  budgets are not read on it.
 * Clock slew, 302 pins over 60 ps on the committed layout (checks_9). The
-  top's leaf buffers behind a long repair wire reach 142.7 ps, the
-  partition's ICGx5 SRAM clock gates 70.6 ps, and `u_part0`'s clock port
-  buffer 104.2 ps. The partition's tree on main passes its own 60 ps check
-  at every pin through global route (ICGx8DC SRAM gates, run mapbank_j).
-  The top's trial trees still have 180 to 294 pins over (top_tree_6 and
-  top_tree_7, 799d856 and 3c6b47d, estimated): the tree builder does not hold its leaf nets to
-  60 ps, and the gates' moves and their flattened levels add long clock
-  wires (runs/clock_tree.rst, section 7).
-* Two of the partition's sixteen SRAM clocks arrive 52.9 and 53.3 ps after
-  the register mean at SS on the committed partition, against the flow's
-  own 50 ps (mapbank_route_5). On the rebuilt partition, whose SRAM branch
-  is retapped until it settles and sized to the mean, every stage's check
-  passes (mapbank_j). Its sign-off slack, electrical and clocks checks
-  pass with the new SDC (signoff_mapbank_4, 1c064b0, `--only`); its full sign-off
-  has not run.
+  partition of mapbank_j passes sign-off's 60 ps clock-path limit
+  (signoff_mapbank_5), and the top's trial tree has no pin over 60 ps at SS
+  or FF at placement estimate (top 45.0 ps, checks_15).
+* The incremental ECO has not been measured on a routed top.
+* `make signoff` has not run end to end: the partition's half ran from a
+  clean checkout (clean_s13, signoff_mapbank_6), the top's has not.
 * The sign-off command times the top by the views as given, so its hold
   slack leaves out the early copies, and flat timing alone measures the
   partitions' earliest paths at the top.
@@ -133,7 +123,6 @@ Open:
   top_place_5, reasons in runs/llr_units.rst).
 * One mutant in control logic survives at the top and two in the
   partition, within the bars. doc/test_plan.rst gives the reason for each.
-* The partition's sign-off has not been repeated with its current SDC.
 
 ## Build and test
 
