@@ -553,4 +553,8 @@ Cell counts                          59,179 and 41,125 synthesized against ceili
 
 The partition's sign-off run (signoff_mapbank_3) read the SDC of commit
 7a1ab8c, before the 60 ps clock slew limit and the 30 ps edge on ``clk``
-were added, and has not been repeated.
+were added. The rebuilt partition of run mapbank_j, on the current SDC and
+clock stages, passes sign-off (signoff_mapbank_5, SIGNOFF PASS with 29
+checks), and a clean checkout of commit 0fde236 builds it byte for byte
+(run clean_s13). It is not in this hand-off yet, since no top is routed on
+its views.
