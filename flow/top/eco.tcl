@@ -76,7 +76,7 @@ puts "eco: [dict size $touched] nets to route again"
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# Only the cells that abut a changed one lose their wires: with a reach of
+# Only the cells that abut a changed one lose their wires. With a reach of
 # 2 um, 711 changed nets took 12,319 others along (top_fix_test_1), and the
 # first router pass went as slowly as a full route's.
 set neighbours [neighbour_nets $block $places 0.0]
