@@ -134,3 +134,5 @@ top_tree_13,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,acb3713,"tree-only probe on top_l's 
 checks_15,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,acb3713,"flat func SS and FF on top_tree_13 (placement estimate at the top, mapbank_j extracted, clocks propagated): all 8 copies within 47 ps (worst 44.7 ps at SS on u_part3, 28.8 ps at FF); 0 clock pins over 60 ps at SS and FF (top 45.0 ps); see runs/clock_tree.rst section 10"
 top_l,top,grt,-14.9,-19.4,3.3,0,n/a,8347.1,0c9a26c,"top on mapbank_j's views: top_k's global placement, repair and detailed placement again, top_tree_11's clock tree stage (4,794 hold buffers, setup -11.1 ps), global route with no overflow in 57 min; worst setup from llr_ready into u_output_skid (output stage clocked at 703 ps); stopped before detailed route"
 clean_s13,sdm_mapbank,views,11.4,0.0,6.6,n/a,0,9071.9,0fde236,"partition from a fresh clone of 0fde236 with an empty build folder, synthesis to views and GDS (3 h 8 min of stages, 4 then 10 threads): final DEF, netlist and slow view byte for byte those of mapbank_j; see runs/signoff_mapbank_5.rst section 3"
+signoff_mapbank_6,sdm_mapbank,signoff,11.4,0.0,6.6,n/a,0,9071.9,96551f9,"full signoff run on the clean build of clean_s13 (its own files, byte for byte mapbank_j) at -j 4, 77 min: SIGNOFF PASS with 29 checks passed"
+ci_2213dcd,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,2213dcd,".ci/run on a clean clone with an empty HOME, beside a partition sign-off, a top clock tree stage and a top route test: rc 0 in 1700 s (a first try failed when a stopped run still wrote into the same folder)"
