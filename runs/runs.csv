@@ -136,4 +136,4 @@ top_l,top,grt,-14.9,-19.4,3.3,0,n/a,8347.1,0c9a26c,"top on mapbank_j's views: to
 clean_s13,sdm_mapbank,views,11.4,0.0,6.6,n/a,0,9071.9,0fde236,"partition from a fresh clone of 0fde236 with an empty build folder, synthesis to views and GDS (3 h 8 min of stages, 4 then 10 threads): final DEF, netlist and slow view byte for byte those of mapbank_j; see runs/signoff_mapbank_5.rst section 3"
 signoff_mapbank_6,sdm_mapbank,signoff,11.4,0.0,6.6,n/a,0,9071.9,96551f9,"full signoff run on the clean build of clean_s13 (its own files, byte for byte mapbank_j) at -j 4, 77 min: SIGNOFF PASS with 29 checks passed"
 ci_2213dcd,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,2213dcd,".ci/run on a clean clone with an empty HOME, beside a partition sign-off, a top clock tree stage and a top route test: rc 0 in 1700 s (a first try failed when a stopped run still wrote into the same folder)"
-top_fix_test_2,top,fix,n/a,n/a,n/a,0,7935,n/a,66e5411,"incremental fix stage on top_i's ECO database with only abutting cells' nets along: 711 changed and 679 neighbour nets (12,319 at 2 um in top_fix_test_1); the router's first pass took 69 min at 8 threads beside other runs (6 h 49 min of CPU, 7,935 markers), where the full route's took 37 min at 14 threads (7 h 04 min of CPU, 14,937 markers) in top_i; the pass works every region whatever the number of unrouted nets; stopped in the second pass for the session's end"
+top_fix_test_2,top,fix,n/a,n/a,n/a,0,7935,n/a,2274fa3,"incremental fix stage on top_i's ECO database with only abutting cells' nets along: 711 changed and 679 neighbour nets (12,319 at 2 um in top_fix_test_1); the router's first pass took 69 min at 8 threads beside other runs (6 h 49 min of CPU, 7,935 markers), where the full route's took 37 min at 14 threads (7 h 04 min of CPU, 14,937 markers) in top_i; the pass works every region whatever the number of unrouted nets; stopped in the second pass for the session's end"
