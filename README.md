@@ -111,7 +111,12 @@ Open:
   partition of mapbank_j passes sign-off's 60 ps clock-path limit
   (signoff_mapbank_5), and the top's trial tree has no pin over 60 ps at SS
   or FF at placement estimate (top 45.0 ps, checks_15).
-* The incremental ECO has not been measured on a routed top.
+* The incremental ECO is not measured to its end. With only the changed
+  nets and those of abutting cells (711 and 679 nets), the router's first
+  pass on the committed layout's ECO database still took as much CPU as a
+  full route's first pass (6 h 49 min against 7 h 04 min) and ended with
+  7,935 markers against 14,937 (top_fix_test_2, 2274fa3): the pass works
+  every region of the die, so the gain can come only from fewer passes.
 * `make signoff` has not run end to end: the partition's half ran from a
   clean checkout (clean_s13, signoff_mapbank_6), the top's has not.
 * The sign-off command times the top by the views as given, so its hold
