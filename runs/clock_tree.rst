@@ -329,15 +329,28 @@ either level is over 60 ps at either corner (top 45.0 ps at SS). These
 are placement estimates at the top with the partition of run mapbank_j;
 nothing here is routed at the top.
 
+The same code on a placement of its own (the clean build of the top,
+run clean_s13_top at commit 96551f9) does less well. Flat timing of its
+tree (checks_16, func SS, as checks_15) puts 6 of 8 copies within 47 ps,
+``u_part3`` at 52.1 ps and ``u_part7`` at 66.5 ps, and 11 clock pins over
+60 ps, up to 92.8 ps. All 11 are on the net of the output stage's skid
+gate: the guard splits a buffer by adding a copy on its input net, and
+when that net is a gate's output no step sizes or splits it, so the
+copies of the gate's own buffers loaded it further. Its clock tree stage
+ends with setup at -123.0 ps at SS on the input ``llr_ready`` into the
+output stage, whose control registers are clocked at 748.6 ps against the
+863.7 ps mean.
+
 11. Not done
 ============
 
 * No top layout with these trees is routed, so the window and the clock
   edges are read on placement estimates at the top only.
-* The tree of top_tree_13 has not run through the rest of its clock tree
-  stage (repair) or global route; the clean build of the top that started
-  in this session uses it.
+* The guard does not size or split a net that a gate drives, and its
+  splits below a gate load that net (checks_16).
+* The window is not met on the clean build's own placement (checks_16).
 * The setup path from ``llr_ready`` into the output stage (-14.9 ps at
-  global route, top_l) is not read further.
+  global route in top_l, -123.0 ps at the clean build's clock tree stage)
+  follows the output stage's early clock and is not fixed.
 * The top's register arrivals spread 166 ps at SS after repair (top_l);
   the hold buffer count (4,794) is above top_tree_5's 4,508.

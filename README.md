@@ -86,13 +86,15 @@ Open:
   repairs placement by wire length against a limit on every pin, and
   reroutes only the changed nets and those of abutting cells in its ECO and
   fix stages. No top layout with it is routed yet. A clean build of the
-  top from synthesis started on the clean partition (run clean_s13) and is
-  recorded in runs/runs.csv as far as it got.
+  top from synthesis on the clean partition has reached the end of its
+  clock tree stage (clean_s13_top).
 * Top setup: -1.7 ps at SS on 2 smoother paths on the committed layout
   (signoff_top_7), whose cause is the tree's skew (runs/smoother_path.rst).
   On a trial top at global route (top_l, 0c9a26c) the worst path is
   -14.9 ps at SS, from the input `llr_ready` into the output stage, whose
-  clock comes early on its own run; it is not read further.
+  control registers are clocked early on its own run; at the clean build's
+  clock tree stage that path is -123.0 ps, with those registers 115 ps
+  before the mean (clean_s13_top, 96551f9). It is not fixed.
 * Top slew, 354.0 ps against 320 ps at the far ends of 4 long spine wires
   on the committed layout (signoff_top_7). The SDC on main limits every
   pin, and placement repairs long wires (top_k: 544 slew and 156 wire
@@ -105,12 +107,16 @@ Open:
   at SS, checks_8). On the trial tree of run top_tree_13 (acb3713) every
   copy's boundary registers and the stations facing them lie within 44.7 ps
   of their mean at SS and 28.8 ps at FF, against 47 ps (checks_15,
-  placement estimate at the top; runs/clock_tree.rst, section 10). The port
-  budgets are not read on it.
+  placement estimate at the top; runs/clock_tree.rst, section 10). On the
+  clean build's own placement the same code leaves two copies outside, at
+  52.1 and 66.5 ps (checks_16, 96551f9). The port budgets are not read on
+  either.
 * Clock slew, 302 pins over 60 ps on the committed layout (checks_9). The
   partition of mapbank_j passes sign-off's 60 ps clock-path limit
   (signoff_mapbank_5), and the top's trial tree has no pin over 60 ps at SS
-  or FF at placement estimate (top 45.0 ps, checks_15).
+  or FF at placement estimate (top 45.0 ps, checks_15). On the clean
+  build's tree 11 pins are over, up to 92.8 ps, all on one output-stage
+  gate's net, which the slew guard does not repair (checks_16).
 * The incremental ECO is not measured to its end. With only the changed
   nets and those of abutting cells (711 and 679 nets), the router's first
   pass on the committed layout's ECO database still took as much CPU as a
