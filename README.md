@@ -87,36 +87,36 @@ Open:
   reroutes only the changed nets and those of abutting cells in its ECO and
   fix stages. No top layout with it is routed yet. A clean build of the
   top from synthesis on the clean partition has reached the end of its
-  clock tree stage (clean_s13_top).
+  clock tree stage (clean_s13_top, 96551f9).
 * Top setup: -1.7 ps at SS on 2 smoother paths on the committed layout
-  (signoff_top_7), whose cause is the tree's skew (runs/smoother_path.rst).
+  (signoff_top_7, 3a13e84), whose cause is the tree's skew (runs/smoother_path.rst).
   On a trial top at global route (top_l, 0c9a26c) the worst path is
   -14.9 ps at SS, from the input `llr_ready` into the output stage, whose
   control registers are clocked early on its own run; at the clean build's
   clock tree stage that path is -123.0 ps, with those registers 115 ps
   before the mean (clean_s13_top, 96551f9). It is not fixed.
 * Top slew, 354.0 ps against 320 ps at the far ends of 4 long spine wires
-  on the committed layout (signoff_top_7). The SDC on main limits every
-  pin, and placement repairs long wires (top_k: 544 slew and 156 wire
+  on the committed layout (signoff_top_7, 3a13e84). The SDC on main limits every
+  pin, and placement repairs long wires (top_tree_3, 8c6d251: 544 slew and 156 wire
   repairs); not yet routed.
 * Flat hold, -3.2 ps at FF on 20 `lke_entry` inputs of `u_part0` on the
-  committed layout (checks_9), whose views drove `clk` with a step. The
+  committed layout (checks_9, f262755), whose views drove `clk` with a step. The
   views on main carry the partition SDC's 30 ps edge; not yet read flat on
   a routed top.
 * Boundary clocks and port budgets fail on the committed layout (71.2 ps
-  at SS, checks_8). On the trial tree of run top_tree_13 (acb3713) every
+  at SS, checks_8, 3a13e84). On the trial tree of run top_tree_13 (acb3713) every
   copy's boundary registers and the stations facing them lie within 44.7 ps
-  of their mean at SS and 28.8 ps at FF, against 47 ps (checks_15,
+  of their mean at SS and 28.8 ps at FF, against 47 ps (checks_15, acb3713,
   placement estimate at the top; runs/clock_tree.rst, section 10). On the
   clean build's own placement the same code leaves two copies outside, at
   52.1 and 66.5 ps (checks_16, 96551f9). The port budgets are not read on
   either.
-* Clock slew, 302 pins over 60 ps on the committed layout (checks_9). The
+* Clock slew, 302 pins over 60 ps on the committed layout (checks_9, f262755). The
   partition of mapbank_j passes sign-off's 60 ps clock-path limit
-  (signoff_mapbank_5), and the top's trial tree has no pin over 60 ps at SS
-  or FF at placement estimate (top 45.0 ps, checks_15). On the clean
+  (signoff_mapbank_5, 710208b), and the top's trial tree has no pin over 60 ps at SS
+  or FF at placement estimate (top 45.0 ps, checks_15, acb3713). On the clean
   build's tree 11 pins are over, up to 92.8 ps, all on one output-stage
-  gate's net, which the slew guard does not repair (checks_16).
+  gate's net, which the slew guard does not repair (checks_16, 96551f9).
 * The incremental ECO is not measured to its end. With only the changed
   nets and those of abutting cells (711 and 679 nets), the router's first
   pass on the committed layout's ECO database still took as much CPU as a
@@ -124,7 +124,8 @@ Open:
   7,935 markers against 14,937 (top_fix_test_2, 2274fa3): the pass works
   every region of the die, so the gain can come only from fewer passes.
 * `make signoff` has not run end to end: the partition's half ran from a
-  clean checkout (clean_s13, signoff_mapbank_6), the top's has not.
+  clean checkout (clean_s13, 0fde236, and signoff_mapbank_6, 96551f9), the
+  top's has not.
 * The sign-off command times the top by the views as given, so its hold
   slack leaves out the early copies, and flat timing alone measures the
   partitions' earliest paths at the top.
