@@ -136,6 +136,6 @@ top_l,top,grt,-14.9,-19.4,3.3,0,n/a,8347.1,0c9a26c,"top on mapbank_j's views: to
 clean_s13,sdm_mapbank,views,11.4,0.0,6.6,n/a,0,9071.9,0fde236,"partition from a fresh clone of 0fde236 with an empty build folder, synthesis to views and GDS (3 h 8 min of stages, 4 then 10 threads): final DEF, netlist and slow view byte for byte those of mapbank_j; see runs/signoff_mapbank_5.rst section 3"
 signoff_mapbank_6,sdm_mapbank,signoff,11.4,0.0,6.6,n/a,0,9071.9,96551f9,"full signoff run on the clean build of clean_s13 (its own files, byte for byte mapbank_j) at -j 4, 77 min: SIGNOFF PASS with 29 checks passed"
 ci_2213dcd,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,2213dcd,".ci/run on a clean clone with an empty HOME, beside a partition sign-off, a top clock tree stage and a top route test: rc 0 in 1700 s (a first try failed when a stopped run still wrote into the same folder)"
-top_fix_test_2,top,fix,n/a,n/a,n/a,0,7935,n/a,2274fa3,"incremental fix stage on top_i's ECO database with only abutting cells' nets along: 711 changed and 679 neighbour nets (12,319 at 2 um in top_fix_test_1); the router's first pass took 69 min at 8 threads beside other runs (6 h 49 min of CPU, 7,935 markers), where the full route's took 37 min at 14 threads (7 h 04 min of CPU, 14,937 markers) in top_i; the pass works every region whatever the number of unrouted nets; stopped in the second pass for the session's end; see runs/top_fix_test_2.rst"
+top_fix_test_2,top,fix,n/a,n/a,n/a,0,7935,n/a,2274fa3,"incremental fix stage on top_i's ECO database with only abutting cells' nets along: 711 changed and 679 neighbour nets (12,319 at 2 um in top_fix_test_1); the router's first pass took 69 min at 8 threads beside other runs (6 h 49 min of CPU, 7,935 markers), where the full route's took 37 min at 14 threads (7 h 04 min of CPU, 22,397 markers) in top_i; the pass works every region whatever the number of unrouted nets; stopped in the second pass for the session's end; see runs/top_fix_test_2.rst"
 clean_s13_top,top,cts,-123.0,-262.1,7.9,n/a,n/a,8290.4,96551f9,"top from a fresh clone on the clean partition, synthesis through the clock tree stage (stages 141, 36, 74, 763, 221, 71 and 4,138 s at 8 threads): guard 0 left, copies -15 ps at SS and +9 ps at FF, 4,933 hold buffers; setup -123.0 ps at SS on 3 paths from llr_ready into u_output_skid, whose control registers are clocked at 748.6 ps against the 863.7 ps mean (780.6 ps in top_l); pclk registers spread 135.1 ps at SS; continues at global route"
 checks_16,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,96551f9,"flat func SS on the clean top's clock tree (clean_s13_top, 5_cts_tree, placement estimate, the byte-identical partition of mapbank_j): 6 of 8 copies within 47 ps (u_part3 52.1, u_part7 66.5); 11 clock pins over 60 ps, all on the output stage's skid gate, whose net took the guard's split copies of its own buffers (up to 92.8 ps)"

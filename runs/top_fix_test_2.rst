@@ -31,13 +31,14 @@ Figure                       top_i, full route     top_fix_test_2
 nets without wires           every net             711 + 679
 first pass, elapsed          36 min 45 s (14 thr)  69 min 08 s (8 thr)
 first pass, CPU              7 h 04 min            6 h 49 min
-markers after first pass     14,937                7,935
+markers after first pass     22,397                7,935
 ===========================  ====================  ====================
 
 The router's first pass works every region of the die whatever the
 number of nets without wires, so an incremental route costs about as much
 CPU per pass as a full one. Its gain can come only from fewer markers and
-so fewer passes. top_fix_test_1 (2 um reach, 12,319 neighbour nets) had
+so fewer passes. The marker counts are the router's own count after the
+pass (DRT-0199). top_fix_test_1 (2 um reach, 12,319 neighbour nets) had
 5,903 markers at 30% of its first pass.
 
 3. Not checked

@@ -121,7 +121,7 @@ Open:
   nets and those of abutting cells (711 and 679 nets), the router's first
   pass on the committed layout's ECO database still took as much CPU as a
   full route's first pass (6 h 49 min against 7 h 04 min) and ended with
-  7,935 markers against 14,937 (top_fix_test_2, 2274fa3): the pass works
+  7,935 markers against 22,397 (top_fix_test_2, 2274fa3): the pass works
   every region of the die, so the gain can come only from fewer passes.
 * `make signoff` has not run end to end: the partition's half ran from a
   clean checkout (clean_s13, 0fde236, and signoff_mapbank_6, 96551f9), the
