@@ -2,7 +2,7 @@
 # clock_tree.tcl : partition branch, gate taps and balance of the top's tree
 # ============================================================================
 # Sourced by cts.tcl, with output_branch.tcl for register_mean and
-# tree_route.tcl for sink_arrivals.
+# net_loads, and tree_route.tcl for sink_arrivals.
 
 set ::clock_buffer      BUFx12_ASAP7_75t_L
 set ::branch_buffer     BUFx16f_ASAP7_75t_L
@@ -106,12 +106,12 @@ proc gate_sinks {gate} {
 }
 
 # The buffers of clk's tree ahead of every gate, within a reach in um of a
-# gate. With the gates' own subtrees a level deep, 80 um reaches far enough;
-# at 150 um the moved gates' wires gave their inputs up to 190 ps edges
+# gate. With the gates' own subtrees a level deep, 80 um reaches far enough.
+# At 150 um the moved gates' wires gave their inputs up to 190 ps edges
 # (top_tree_6). A gate chooses among the buffers above its tap within the
 # reach. Each gate now stands at the middle of its own buffers
 # (flatten_gate_tree), and one whose tap is then out of reach chooses among
-# all buffers of clk's ungated tree within the reach instead: two dispatch
+# all buffers of clk's ungated tree within the reach instead. Two dispatch
 # gates far from their registers had found nothing above their taps, and
 # their registers came 87 ps after the mean (top_tree_8,
 # checks_13).
@@ -197,6 +197,37 @@ proc top_register_pins {} {
     return $pins
 }
 
+# A gate's tap buffer, the tap's arrival, and the delay from the tap to the
+# mean arrival of the gate's registers, in ps at SS
+proc gate_timing {gate} {
+    set tap [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    set tap_arrival [slow_arrival [get_pins [$tap getName]/Y]]
+    return [list $tap $tap_arrival [expr {[slow_mean [gate_sinks $gate]] - $tap_arrival}]]
+}
+
+# Moves a gate to the candidate buffer whose arrival plus the gate's delay
+# comes nearest the mean, and returns whether it moved. A gate moves only for
+# a gain of a few ps, since each move shifts the others' arrivals by about
+# that much.
+proc move_gate {gate candidates mean} {
+    lassign [gate_timing $gate] tap tap_arrival delay
+    set best [list [expr {abs($tap_arrival + $delay - $mean) - 3.0}] $tap]
+    foreach buffer $candidates {
+        set error [expr {abs([slow_arrival [get_pins [$buffer getName]/Y]] + $delay - $mean)}]
+        if {$error < [lindex $best 0]} {
+            set best [list $error $buffer]
+        }
+    }
+    set input [$gate findITerm CLK]
+    set net [[[lindex $best 1] findITerm Y] getNet]
+    if {[$input getNet] eq $net} {
+        return 0
+    }
+    $input disconnect
+    $input connect $net
+    return 1
+}
+
 # The tree builder hangs each clock gate on a leaf of the register tree, so
 # its registers come one gate and one subtree late, and the gates of run
 # top_finish_4 left their registers from 52 ps before to 40 ps after the
@@ -226,7 +257,7 @@ proc retap_gates {gates} {
         }
     }
     puts "gate taps: $far of [llength $gates] gates out of reach of their tap take one nearby"
-    # Each gate moves at most twice: with every buffer in reach to choose
+    # Each gate moves at most twice. With every buffer in reach to choose
     # from, 80 of 112 gates still moved in the eighth pass (top_tree_10).
     set moved [dict create]
     set registers [top_register_pins]
@@ -237,23 +268,7 @@ proc retap_gates {gates} {
         foreach gate $gates {
             set name [$gate getName]
             if {[dict exists $moved $name] && [dict get $moved $name] >= 2} continue
-            set input [$gate findITerm CLK]
-            set tap [[[$input getNet] getFirstOutput] getInst]
-            set tap_arrival [slow_arrival [get_pins [$tap getName]/Y]]
-            set delay [expr {[slow_mean [gate_sinks $gate]] - $tap_arrival}]
-            # A gate moves only for a gain of a few ps, since each move
-            # shifts the others' arrivals by about that much.
-            set best [list [expr {abs($tap_arrival + $delay - $mean) - 3.0}] $tap]
-            foreach buffer [dict get $ancestors $name] {
-                set error [expr {abs([slow_arrival [get_pins [$buffer getName]/Y]] + $delay - $mean)}]
-                if {$error < [lindex $best 0]} {
-                    set best [list $error $buffer]
-                }
-            }
-            set net [[[lindex $best 1] findITerm Y] getNet]
-            if {[$input getNet] ne $net} {
-                $input disconnect
-                $input connect $net
+            if {[move_gate $gate [dict get $ancestors $name] $mean]} {
                 dict incr moved $name
                 incr moves
             }
@@ -284,25 +299,11 @@ proc retap_far_gates {gates buffers ungated registers} {
         set moves 0
         foreach gate $gates {
             if {[dict exists $moved [$gate getName]]} continue
-            set input [$gate findITerm CLK]
-            set tap [[[$input getNet] getFirstOutput] getInst]
+            lassign [gate_timing $gate] tap tap_arrival delay
             if {![dict exists $ungated [$tap getName]]} continue
-            set tap_arrival [slow_arrival [get_pins [$tap getName]/Y]]
-            set delay [expr {[slow_mean [gate_sinks $gate]] - $tap_arrival}]
-            set error [expr {abs($tap_arrival + $delay - $mean)}]
-            if {$error <= $::gate_window} continue
+            if {abs($tap_arrival + $delay - $mean) <= $::gate_window} continue
             incr far
-            set best [list [expr {$error - 3.0}] $tap]
-            foreach buffer [nearby_taps $gate $buffers] {
-                set error [expr {abs([slow_arrival [get_pins [$buffer getName]/Y]] + $delay - $mean)}]
-                if {$error < [lindex $best 0]} {
-                    set best [list $error $buffer]
-                }
-            }
-            set net [[[lindex $best 1] findITerm Y] getNet]
-            if {[$input getNet] ne $net} {
-                $input disconnect
-                $input connect $net
+            if {[move_gate $gate [nearby_taps $gate $buffers] $mean]} {
                 dict set moved [$gate getName] 1
                 incr moves
             }
@@ -315,17 +316,17 @@ proc retap_far_gates {gates buffers ungated registers} {
 }
 
 # Clock slew guard. The tree builder sizes its levels for the Liberty limit
-# (320 ps), not the 60 ps clock-path limit: on top_tree_7, 234 inputs of its
+# (320 ps), not the 60 ps clock-path limit. On top_tree_7, 234 inputs of its
 # leaf buffers read up to 150.6 ps at SS, below BUFx12 drivers of 25 to
 # 39 fF whose nets span 70 um or more (checks_12). Each buffer of the tree
 # whose loads see an edge over the guard (ps, SS, placement estimate) is
-# sized up, and one at the largest size is split: a copy of it on the same
+# sized up, and one at the largest size is split. A copy of it on the same
 # input drives the half of its loads along the longer side of their box, and
 # each of the two stands a quarter of the way from the old place towards the
 # middle of its half. A split keeps the number of stages on every path, so it
 # moves the loads' arrivals by a few ps only. Placed at the middle of their
 # halves, the copies lengthened their input nets so much that the splits
-# went up the tree level by level: after ten rounds on top_tree_7's tree,
+# went up the tree level by level. After ten rounds on top_tree_7's tree,
 # nine buffers of its top levels were still over, up to 176.8 ps
 # (guard_test_2).
 set ::tap_sizes   {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -373,19 +374,8 @@ proc worst_load_slew {net} {
 proc split_clock_buffer {buffer name} {
     set block [ord::get_db_block]
     set output [[$buffer findITerm Y] getNet]
-    set order {}
-    set xs {}
-    set ys {}
-    foreach iterm [net_loads $output] {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend order [list $iterm $x $y]
-        lappend xs $x
-        lappend ys $y
-    }
+    set order [lindex [loads_along $output] 0]
     if {[llength $order] < 2} { return 0 }
-    set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >=
-                    [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
-    set order [lsort -integer -index $axis $order]
     set half [expr {[llength $order] / 2}]
     set copy [odb::dbInst_create $block [$buffer getMaster] $name]
     set net [odb::dbNet_create $block ${name}_clk]
@@ -473,6 +463,19 @@ proc guard_clock_slew {skip label} {
         if {$worst > $::slew_guard} {
             puts [format "clock slew guard %s: %s (%s) still %.1f ps at %d loads" $label \
                       [$buffer getName] [[$buffer getMaster] getName] $worst [llength [net_loads $net]]]
+        }
+    }
+    # The guard neither sizes nor splits a gate's own net, and a split below
+    # a gate loads it (flatten_gate_tree gives a wide gate stems for that).
+    # A gate's net over the guard is listed.
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set worst [worst_load_slew $net]
+        if {$worst > $::slew_guard} {
+            puts [format "clock slew guard %s: gate %s still %.1f ps at %d loads" $label \
+                      [$inst getName] $worst [llength [net_loads $net]]]
         }
     }
 }
@@ -598,17 +601,10 @@ proc pad_stage {loads name} {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
 }
 
-proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    return $loads
-}
 
 # The copies' offset from the register mean is taken as the mean of its SS
 # and FF values, since the top's buffers and the partition's tree scale
-# apart between the corners: balanced at SS alone, the copies sat +11 ps
+# apart between the corners. Balanced at SS alone, the copies sat +11 ps
 # at SS and +19 ps at FF (top_tree_8).
 proc balance_partitions {iterms trunk root insertions} {
     set step 20.0

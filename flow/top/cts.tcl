@@ -52,10 +52,7 @@ clock_tree_synthesis -buf_list [list $tree_buffer] -root_buf $tree_buffer \
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement $legal_reach
 
-# The port budgets count from the mean register arrival, so the constraints
-# are read again with the tree in place.
-set ::clock_tree_built 1
-load_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set gates {}
@@ -100,16 +97,36 @@ report_partition_clocks $partition_iterms $insertions
 
 set output_first [build_output_run $trunk [output_stage_gates]]
 build_output_branch
+# The gates take their taps again after the guard has sized and split their
+# trees. With the taps taken only before the guard, one gate's registers
+# ended 41 ps after the mean (top_tree_14). The partition branch and the
+# trunk, up to its end buffer, are balanced already and stay as built. With
+# the gates still on the output run, the guard split the run up to the
+# trunk's end and left that buffer at 86.7 ps (top_tree_15).
 build_output_gates 1
-# The partition branch and the trunk are balanced already and stay as built.
-guard_clock_slew {clk_port_buffer clk_trunk_* pclk_port_buffer pclk_trunk_* partition_clock_* u_part*_clock_*} output
+set output_skip {clk_port_buffer clk_trunk_* clkbuf_0_clk_trunk_* pclk_port_buffer pclk_trunk_*
+                 partition_clock_* u_part*_clock_*}
+guard_clock_slew $output_skip output
+retap_output_gates [output_stage_gates] 1
+guard_clock_slew $output_skip output_taps
 set output_sinks [output_control_pins]
 foreach gate [output_stage_gates] {
     lappend output_sinks {*}[sink_pins [lindex [gate_tree $gate] 1]]
 }
 pad_run $output_first $output_sinks output_clock
+# The guard's sizes and the run's pads move the control registers, which
+# take stages at the branch's end again to come back to the mean.
+estimate_parasitics -placement
+tune_output_branch
+estimate_parasitics -placement
 report_output_stage [output_control_pins]
 detailed_placement -max_displacement $legal_reach
+
+# The port budgets count from the register nearest the mean arrival, so the
+# constraints are read again once the tree is final, and only then, since
+# OpenSTA can't move an input delay to another reference pin.
+set ::clock_tree_built 1
+load_constraints
 estimate_parasitics -placement
 clock_report 5_cts_tree
 write_db $::env(TOP_BUILD)/5_cts_tree.odb

@@ -147,27 +147,19 @@ proc mean_of {pins scene} {
     return [expr {$total / [llength $pins]}]
 }
 
-# Builds the branch with two stages, then with the count that its stage delay
-# says comes nearest the mean at SS, and prints both corners.
+# Builds the branch with two stages, then adds stages at its end until the
+# registers come nearest the mean at SS, and prints both corners. A count
+# taken from the two-stage branch's last stage fell short: that stage drives
+# the wire to the registers, 45.8 ps, and the stages added beside the
+# registers take about 23 ps each, so nine stages left the registers 160 ps
+# before the mean (clean_s13_top).
 proc build_output_branch {} {
-    set mean_slow [register_mean slow]
-    set stages 2
-    set control [output_stage_branch $stages]
-    set arrival [mean_of $control slow]
-    # Both corners are loaded, so the pin's max arrival is the slow one.
-    set step [expr {[get_property [get_pins output_ctl_clkbuf_1/Y] arrival_max_rise] - \
-                    [get_property [get_pins output_ctl_clkbuf_0/Y] arrival_max_rise]}]
-    if {$step < 5.0} {
-        fail "output stage branch: a stage of [format %.1f $step] ps"
+    set control [output_stage_branch 2]
+    for {set round 1} {$round <= 4} {incr round} {
+        estimate_parasitics -placement
+        if {![tune_output_branch]} break
     }
-    set best [expr {min(16, max(1, $stages + int(round(($mean_slow - $arrival) / $step))))}]
-    puts [format "output stage: %d registers, %d stages arrive %.1f ps, mean %.1f ps, %.1f ps a stage: %d stages" \
-              [llength $control] $stages $arrival $mean_slow $step $best]
-    if {$best != $stages} {
-        remove_output_stage_branch $stages $control
-        set stages $best
-        set control [output_stage_branch $stages]
-    }
+    estimate_parasitics -placement
     foreach scene {slow fast} {
         puts [format "output stage at %s: registers %.1f ps, mean %.1f ps" $scene \
                   [mean_of $control $scene] [register_mean $scene]]
@@ -202,6 +194,33 @@ proc output_stage_gates {} {
         fail "the output stage has no clock gate"
     }
     return $gates
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+# A net's loads with their places, in order along the longer side of their
+# box, and the length of that side in um
+proc loads_along {net} {
+    set order {}
+    foreach iterm [net_loads $net] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend order [list $iterm $x $y]
+    }
+    if {![llength $order]} {
+        return [list {} 0.0]
+    }
+    set xs [lmap entry $order {lindex $entry 1}]
+    set ys [lmap entry $order {lindex $entry 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$height >= $width ? 2 : 1}]
+    return [list [lsort -integer -index $axis $order] [ord::dbu_to_microns [expr {max($width, $height)}]]]
 }
 
 # The buffers below a gate and the clock pins that they reach
@@ -283,20 +302,77 @@ proc flatten_gate_tree {gate name} {
         $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
         $buffer setPlacementStatus PLACED
     }
-    # The gate stands at the middle of its buffers: where placement left
-    # them, 20 to 25 fF of wire gave their inputs 170 to 196 ps edges at SS
+    set stems [gate_stems $gate $name]
+    # The gate stands at the middle of its loads. Where placement left them,
+    # 20 to 25 fF of wire gave the buffers' inputs 170 to 196 ps edges at SS
     # (top_tree_7, checks_12).
+    set loads [net_loads $gclk]
     set x 0
     set y 0
-    foreach iterm [net_loads $gclk] {
+    foreach iterm $loads {
         lassign [[$iterm getInst] getLocation] load_x load_y
         incr x $load_x
         incr y $load_y
     }
-    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $gate setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
     $gate swapMaster [[ord::get_db] findMaster $::output_gate_master]
-    puts [format "gate %s: %d buffers replaced by %d over %d registers" \
-              [$gate getName] [llength $buffers] $count [llength $sinks]]
+    puts [format "gate %s: %d buffers replaced by %d over %d registers, %d stems" \
+              [$gate getName] [llength $buffers] $count [llength $sinks] $stems]
+}
+
+# A gate whose buffers spread over more than gate_stem_span (um) along the
+# longer side of their box drives them through stems, one for each run of
+# gate_stem_span or part of it, each a buffer of the same size a quarter of
+# the way from the middle of all the buffers towards the middle of its run.
+# The output stage's skid gate had its registers over 123 x 21 um. Its four
+# buffers and the six copies that the slew guard added beside them loaded
+# its own net, whose loads then read up to 92.8 ps at SS (clean_s13_top,
+# checks_16). The gate's output drives 92 fF at most, a BUFx24's 1,475 fF,
+# so the stems stand near the gate: at the middle of their runs, 60 um
+# apart, two stems and a copy of one still read 54.0 ps (top_tree_14). A
+# stem adds a stage under the gate, which the gate's tap takes into
+# account. Returns the number of stems.
+set ::gate_stem_span 60.0
+set ::gate_stem_step 0.25
+
+proc gate_stems {gate name} {
+    set block [ord::get_db_block]
+    set gclk [[$gate findITerm GCLK] getNet]
+    lassign [loads_along $gclk] order span
+    if {[llength $order] < 2 || $span <= $::gate_stem_span} {
+        return 0
+    }
+    set count [expr {min([llength $order], int(ceil($span / $::gate_stem_span)))}]
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap entry $order {lindex $entry 1}]] / [llength $order]}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap entry $order {lindex $entry 2}]] / [llength $order]}]
+    set size [expr {([llength $order] + $count - 1) / $count}]
+    set master [[ord::get_db] findMaster $::output_gate_buffer]
+    set stems 0
+    for {set i 0} {$i < $count} {incr i} {
+        set group [lrange $order [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+        if {![llength $group]} continue
+        set stem [odb::dbInst_create $block $master ${name}_stem_$i]
+        set net [odb::dbNet_create $block ${name}_stem_clk_$i]
+        $net setSigType CLOCK
+        set x 0
+        set y 0
+        foreach entry $group {
+            lassign $entry iterm load_x load_y
+            $iterm disconnect
+            $iterm connect $net
+            incr x $load_x
+            incr y $load_y
+        }
+        [$stem findITerm A] connect $gclk
+        [$stem findITerm Y] connect $net
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        $stem setLocation [expr {$middle_x + int($::gate_stem_step * ($x - $middle_x))}] \
+                          [expr {$middle_y + int($::gate_stem_step * ($y - $middle_y))}]
+        $stem setPlacementStatus PLACED
+        incr stems
+    }
+    return $stems
 }
 
 # The clock nets of the output branch, from its tap to its last stage, with
@@ -398,6 +474,10 @@ proc build_output_gates {estimate} {
 # before it at SS (run top_grt_3). The ECO adds stages at the end of the
 # branch, each as slow as its last stage, to bring them back. A branch that
 # arrives late is only reported, since its earlier stages carry the gates.
+# The clock tree stage uses it too, to build the branch and to bring it back
+# after the slew guard. Returns the number of stages added.
+set ::output_branch_limit 32
+
 proc tune_output_branch {} {
     set block [ord::get_db_block]
     set control [output_control_pins]
@@ -414,7 +494,10 @@ proc tune_output_branch {} {
     puts [format "output branch: control registers %.1f ps, mean %.1f ps, %.1f ps a stage: %d stages to add" \
               $arrival $mean $step $add]
     if {$add <= 0} {
-        return
+        return 0
+    }
+    if {[llength $nets] - 1 + $add > $::output_branch_limit} {
+        fail "output stage branch: [expr {[llength $nets] - 1 + $add}] stages, over $::output_branch_limit"
     }
     set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     set first [expr {[llength $nets] - 1}]
@@ -435,4 +518,5 @@ proc tune_output_branch {} {
         $clock disconnect
         $clock connect $driver
     }
+    return $add
 }

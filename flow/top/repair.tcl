@@ -73,6 +73,57 @@ foreach name $names {
 }
 
 # ----------------------------------------------------------------------------
+# Output stage control
+# ----------------------------------------------------------------------------
+# llr_ready has 35% of the period to reach the output stage's valid and ready
+# registers. The placer put them 140 to 170 um west of the port, towards the
+# stations that feed them, and the port's path missed setup by 85 ps at SS
+# after the clock tree (top_tree_15). The two registers and the logic between
+# the port and them move 15 um inside the port. Their other paths, to and
+# from the stations, have the whole period.
+
+set llr_port [$block findBTerm llr_ready]
+set pin_box [[lindex [$llr_port getBPins] 0] getBBox]
+set die [$block getDieArea]
+set inset [ord::microns_to_dbu 15.0]
+set llr_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$die xMin] + $inset), [$die xMax] - $inset)}]
+set llr_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$die yMin] + $inset), [$die yMax] - $inset)}]
+
+set cone {}
+set control {}
+set seen [dict create]
+set nets [list [$llr_port getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[is_flop $inst]} {
+            lappend control $inst
+        } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+            lappend cone $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+set control_names [lsort [lmap inst $control {$inst getName}]]
+if {[llength $control] != 2 || [llength [lsearch -all -not $control_names u_output_skid.*]] ||
+    [llength $cone] > 16} {
+    fail "llr_ready reaches [llength $cone] cells and the registers $control_names"
+}
+foreach inst [concat $cone $control] {
+    $inst setLocation $llr_x $llr_y
+}
+puts [format "output stage: %s and %d cells moved to %.1f %.1f um" [join $control_names ", "] \
+          [llength $cone] [ord::dbu_to_microns $llr_x] [ord::dbu_to_microns $llr_y]]
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # buffer_ports skips inputs under case analysis, so scan_en and test_mode get
