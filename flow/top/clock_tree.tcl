@@ -279,6 +279,7 @@ proc retap_gates {gates} {
         if {!$moves} break
     }
     retap_far_gates $gates $buffers $ungated $registers
+    feed_far_gates $gates $buffers $ungated $registers
 }
 
 # A gate whose registers still lie more than gate_window (ps, SS) from the
@@ -313,6 +314,123 @@ proc retap_far_gates {gates buffers ungated registers} {
                   $pass $far $::gate_window $moves]
         if {!$moves} break
     }
+}
+
+# A gate still outside the window after the far passes has no buffer within
+# the reach that is early enough, since the tree reaches it through several
+# levels of long wires. Station 7's dispatch gate stood 160 um east of the
+# tree's third level and 4 levels of about 43 ps below it, and its registers
+# came 67 ps after the mean at SS (top_tree_15). Such a gate gets a run of
+# its own (clock_run) from the ungated buffer whose arrival, with
+# run_stage_delay (ps, SS) for each stage of the run, comes nearest the tap
+# that it needs without passing it, and pad stages then bring it to the
+# mean. Chosen on either side of the tap, 4 of 25 fed gates stayed 50 to
+# 57 ps from the mean (top_tree_17), and runs built again on their measured
+# stage delays left 7 outside (top_tree_18). A run that still comes late is
+# built again once on its measured stage delay.
+set ::run_stage_delay 30.0
+
+proc run_stages {from to} {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    set length [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    return [expr {max(1, int(ceil($length / $::branch_step)))}]
+}
+
+proc feed_gate {gate buffers target stage_delay name} {
+    set best ""
+    foreach buffer $buffers {
+        set arrival [expr {[slow_arrival [get_pins [$buffer getName]/Y]] +
+                           [run_stages $buffer $gate] * $stage_delay}]
+        if {$arrival > $target} continue
+        if {$best eq "" || $arrival > [lindex $best 0]} {
+            set best [list $arrival $buffer]
+        }
+    }
+    if {$best eq ""} {
+        fail "gate feed: no buffer of clk's tree is early enough for [$gate getName]"
+    }
+    set source [lindex $best 1]
+    set from [lmap value [$source getLocation] {ord::dbu_to_microns $value}]
+    set to [lmap value [$gate getLocation] {ord::dbu_to_microns $value}]
+    set net [clock_run [[$source findITerm Y] getNet] $from $to $name]
+    set input [$gate findITerm CLK]
+    $input disconnect
+    $input connect $net
+    return $source
+}
+
+proc fed_gate_offsets {runs registers} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set mean [slow_mean $registers]
+    set offsets [dict create]
+    dict for {name run} $runs {
+        set gate [lindex $run 0]
+        dict set offsets $name [expr {[slow_mean [gate_sinks $gate]] - $mean}]
+    }
+    return $offsets
+}
+
+proc feed_far_gates {gates buffers ungated registers} {
+    sta::worst_slack_cmd max
+    set mean [slow_mean $registers]
+    set runs [dict create]
+    foreach gate $gates {
+        lassign [gate_timing $gate] tap tap_arrival delay
+        if {![dict exists $ungated [$tap getName]]} continue
+        if {abs($tap_arrival + $delay - $mean) <= $::gate_window} continue
+        set name gate_feed_[dict size $runs]
+        dict set runs $name [list $gate $delay [feed_gate $gate $buffers [expr {$mean - $delay}] \
+                                                    $::run_stage_delay $name]]
+    }
+    if {![dict size $runs]} {
+        return
+    }
+
+    # Late runs again
+    set offsets [fed_gate_offsets $runs $registers]
+    set mean [slow_mean $registers]
+    set block [ord::get_db_block]
+    set rebuilt 0
+    dict for {name run} $runs {
+        lassign $run gate delay source
+        if {[dict get $offsets $name] <= $::gate_window} continue
+        set run_delay [expr {[slow_arrival [get_pins [$gate getName]/CLK]] -
+                             [slow_arrival [get_pins [$source getName]/Y]]}]
+        [$gate findITerm CLK] disconnect
+        set count 0
+        while {[set stage [$block findInst ${name}_[expr {$count + 1}]]] ne "NULL"} {
+            set net [[$stage findITerm Y] getNet]
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $net
+            incr count
+        }
+        feed_gate $gate $buffers [expr {$mean - $delay}] [expr {$run_delay / max(1, $count)}] ${name}_again
+        incr rebuilt
+    }
+
+    # Pads
+    set step 20.0
+    for {set round 1} {$round <= 8} {incr round} {
+        set offsets [fed_gate_offsets $runs $registers]
+        set padded 0
+        dict for {name run} $runs {
+            set gate [lindex $run 0]
+            if {[dict get $offsets $name] >= -$step / 2.0} continue
+            pad_stage [list [$gate findITerm CLK]] ${name}_pad_$round
+            incr padded
+        }
+        if {!$padded} break
+    }
+    set outside 0
+    dict for {name offset} [fed_gate_offsets $runs $registers] {
+        if {abs($offset) > $::gate_window} {
+            incr outside
+            puts [format "gate feed: %s still %+.1f ps from the mean" [[lindex [dict get $runs $name] 0] getName] $offset]
+        }
+    }
+    puts "gate feed: [dict size $runs] gates fed, $rebuilt built again, $outside outside $::gate_window ps"
 }
 
 # Clock slew guard. The tree builder sizes its levels for the Liberty limit
