@@ -341,16 +341,98 @@ ends with setup at -123.0 ps at SS on the input ``llr_ready`` into the
 output stage, whose control registers are clocked at 748.6 ps against the
 863.7 ps mean.
 
-11. Not done
+11. Output stage, wide gates and far gates
+==========================================
+
+Three causes were read on the clean build's placement (clean_s13_top) with
+tree-only probes, each the clock tree stage's script cut where it writes
+5_cts_tree.
+
+* The output branch took its stage count from a two-stage branch, whose
+  last stage drives the wire to the registers (45.8 ps). Added stages
+  stand beside the registers and take about 23 ps each, so nine stages
+  left the control registers 115 to 160 ps before the mean. The branch now
+  adds stages at its end until the registers are nearest the mean
+  (top_tree_14: 869.1 ps against 864.6 ps at SS).
+* The skid gate's 156 registers span 123 x 21 um. The gate (ICGx8DC, at
+  most 92 fF on its output) drove four BUFx24 and the guard's six copies
+  over that span. A gate whose buffers span more than 60 um now drives
+  them through stems a quarter of the way from the middle of its buffers
+  towards each run, and the guard lists any gate net over 45 ps. Stems at
+  the middle of their runs still read 54.0 ps (top_tree_14). Near the gate
+  their inputs read 27.1 ps at most in flat timing (checks_19), where the
+  gate's loads read up to 92.8 ps in checks_16.
+* The placer put ``u_output_skid.llr_valid`` and ``in_ready`` 140 to 170 um
+  west of the ``llr_ready`` port, between it and the stations, and the
+  port's path missed setup by 85 ps at SS after the tree with the
+  registers at the mean (top_tree_15). The repair stage now moves them and
+  the 5 cells between the port and them 15 um inside the port.
+
+The output gates take their taps, the guard sizes and splits their trees,
+and the gates take their taps again. With the taps taken only before the
+guard, the out gate's registers ended 41 ps after the mean (top_tree_14).
+The guard skips the trunk's end buffer, which the partition branch's
+balance counts on: run before the taps, with the gates still on the
+output run, it split the run up to that buffer (top_tree_15).
+
+On the new placement (commit 9ce1658) the clean build's clock tree stage
+ends with the control registers at 841.7 ps, the out gate's registers at
+857.9 ps and the skid gate's at 861.8 ps against the 849.4 ps mean at SS,
+and with setup at +3.7 ps at SS after repair, where the same stage had
+-123.0 ps on 96551f9. Hold at FF is -12.5 ps on ``llr_ready`` into
+``llr_valid``, which the hold repair left (RSZ-0064).
+
+Flat timing of the trees (func SS, placement estimate at the top,
+partition of mapbank_j extracted) gave the boundary window below.
+
+==============  ==========  ========================  =================
+Run             Flat run    Worst copy (ps)           Clock pins > 60 ps
+==============  ==========  ========================  =================
+top_tree_15     checks_17   66.4 (u_part7)            0
+top_tree_17     checks_18   70.0 (u_part3)            0
+top_tree_19     checks_19   49.1 (u_part1)            0
+==============  ==========  ========================  =================
+
+The late registers of checks_17 were those of station 7's dispatch gate,
+67 ps after the mean. Its buffers stood 160 um east of the tree's third
+level, 4 levels of about 43 ps below it, and no buffer within the 80 um
+reach was early enough. After the far passes, such a gate now takes a run
+of branch buffers from the ungated buffer whose estimated arrival (30 ps a
+stage) comes nearest its tap without passing it. A late run is built again
+on its measured stage delay, and pad stages bring early ones to the mean.
+Top_tree_17 chose on either side of the tap and left 4 of 25 fed gates 50
+to 57 ps from the mean; top_tree_19 fed 24 gates and left none outside
+30 ps. In checks_19, 7 of 8 copies are within 47 ps at SS; ``u_part1`` is
+at 49.1 ps, from one result register at the top. The top's side sits about
+20 ps after the partitions' side on five copies. At FF all 8 copies are
+within 30 ps (worst 29.8 ps). A 20 ps gate window fed 34 gates but let the
+ungated registers spread from 747 ps, and left 2 copies outside (top_tree_20,
+checks_20: 53.7 and 49.5 ps), so the window stays at 30 ps.
+
+The clean build on 9ce1658 (clean_s14_top, a tree without the gate runs)
+went on to global route in 71 min with no overflow: setup -9.9 ps at SS on
+3 station paths, hold -10.6 ps at FF on ``llr_ready`` into ``llr_valid``.
+There the partitions' clock pins came 43 ps before the register mean at
+SS (840.8 against 884.2 ps), where they were 21 ps before it after the
+clock tree stage, so the balance made on placement estimates does not
+hold on the routed wires.
+
+The pclk registers spread 135 ps at SS on the clean build because one
+register, ``u_apb.pslverr``, stands at its port on the south edge, 180 um
+from pclk's tree, behind four repeaters (456 ps against the 325 ps mean).
+Its paths have over 900 ps of slack at pclk's 4 ns period, so it is left.
+
+12. Not done
 ============
 
 * No top layout with these trees is routed, so the window and the clock
   edges are read on placement estimates at the top only.
-* The guard does not size or split a net that a gate drives, and its
-  splits below a gate load that net (checks_16).
-* The window is not met on the clean build's own placement (checks_16).
-* The setup path from ``llr_ready`` into the output stage (-14.9 ps at
-  global route in top_l, -123.0 ps at the clean build's clock tree stage)
-  follows the output stage's early clock and is not fixed.
-* The top's register arrivals spread 166 ps at SS after repair (top_l);
-  the hold buffer count (4,794) is above top_tree_5's 4,508.
+* One copy stays outside the window at SS on the clean placement
+  (``u_part1``, 49.1 ps, checks_19), and the copies' balance moves by
+  about 22 ps at SS from the clock tree stage to global route
+  (clean_s14_top).
+* Hold at FF on ``llr_ready`` into the output stage's control registers is
+  missed by 10.6 ps at global route, since the hold repair stops at the
+  setup margin of that input (clean_s14_top).
+* The top's register arrivals spread 118.5 ps at SS after the clean
+  build's clock tree stage and 127.4 ps at global route.

@@ -139,3 +139,15 @@ ci_2213dcd,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,2213dcd,".ci/run on a clean clone wit
 top_fix_test_2,top,fix,n/a,n/a,n/a,0,7935,n/a,2274fa3,"incremental fix stage on top_i's ECO database with only abutting cells' nets along: 711 changed and 679 neighbour nets (12,319 at 2 um in top_fix_test_1); the router's first pass took 69 min at 8 threads beside other runs (6 h 49 min of CPU, 7,935 markers), where the full route's took 37 min at 14 threads (7 h 04 min of CPU, 22,397 markers) in top_i; the pass works every region whatever the number of unrouted nets; stopped in the second pass for the session's end; see runs/top_fix_test_2.rst"
 clean_s13_top,top,cts,-123.0,-262.1,7.9,n/a,n/a,8290.4,96551f9,"top from a fresh clone on the clean partition, synthesis through the clock tree stage (stages 141, 36, 74, 763, 221, 71 and 4,138 s at 8 threads): guard 0 left, copies -15 ps at SS and +9 ps at FF, 4,933 hold buffers; setup -123.0 ps at SS on 3 paths from llr_ready into u_output_skid, whose control registers are clocked at 748.6 ps against the 863.7 ps mean (780.6 ps in top_l); pclk registers spread 135.1 ps at SS; continues at global route"
 checks_16,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,96551f9,"flat func SS on the clean top's clock tree (clean_s13_top, 5_cts_tree, placement estimate, the byte-identical partition of mapbank_j): 6 of 8 copies within 47 ps (u_part3 52.1, u_part7 66.5); 11 clock pins over 60 ps, all on the output stage's skid gate, whose net took the guard's split copies of its own buffers (up to 92.8 ps)"
+top_tree_14,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"tree-only probe on clean_s13_top's placement, on changes committed in 9ce1658 (output branch grown to the register mean, stems at the middle of their runs): control registers 869.1 ps against the 864.6 ps mean at SS (748.6 against 863.7 in clean_s13_top); skid gate net still 54.0 ps at 3 loads; out gate's registers 41 ps after the mean with taps taken before the guard; llr_ready into llr_valid -85.3 ps at SS before repair"
+top_tree_15,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"as top_tree_14 with stems near the gate and the output guard run before the taps: the guard split the output run up to the trunk's end (86.7 ps at its loads after the first guard); control registers found 140 to 170 um west of the llr_ready port; station 7's dispatch gate 67 ps after the mean with no early buffer within 80 um"
+checks_17,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"flat func SS on top_tree_15 (placement estimate at the top, mapbank_j extracted): 0 clock pins over 60 ps (the skid gate's stems 27 ps); 6 of 8 copies within 47 ps (u_part3 52.0, u_part7 66.4 from dispatch gate registers)"
+top_tree_16,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,9ce1658,"tree-only probe of 9ce1658's clock tree on the 96551f9 placement: output guard after the taps and the taps again; out gate's registers 42 ps after the mean after the second guard, with the control registers 140 um from the gate on that placement"
+top_tree_17,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"tree-only probe on the 9ce1658 placement with a first version of gate feeds (source on either side of the tap): 25 gates fed, 4 left 50 to 57 ps from the mean"
+checks_18,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"flat func SS on top_tree_17: 0 clock pins over 60 ps; 3 of 8 copies within 47 ps, worst 70.0 ps (u_part3, station 3's dispatch gate)"
+top_tree_18,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"as top_tree_17 with runs built again on their measured stage delays: 7 of 25 fed gates still 41 to 77 ps from the mean; stopped"
+top_tree_19,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,ac95530,"tree-only probe on the 9ce1658 placement: gate feeds from the latest source not past the tap, late runs built again, pads: 24 gates fed, 3 built again, none outside 30 ps; output stage control 841.7, out gate 857.9, skid gate 861.8 against the 849.1 ps mean at SS"
+checks_19,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,ac95530,"flat func SS on top_tree_19: 0 clock pins over 60 ps; 7 of 8 copies within 47 ps, u_part1 at 49.1 ps (one result register); the top's side about 20 ps after the partitions' on five copies"
+top_tree_20,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"as top_tree_19 (ac95530) with a 20 ps gate window: 34 gates fed, 13 built again, 1 left outside 20 ps"
+checks_20,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"flat func SS on top_tree_20: 6 of 8 copies within 47 ps, u_part1 53.7 and u_part2 49.5 ps, worse than checks_19 with the 30 ps window, since the ungated registers then spread from 747 ps; the window stays at 30 ps"
+clean_s14_top,top,grt,-9.9,-16.9,-10.6,0,n/a,8554.4,9ce1658,"clean_s13's clone pulled to 9ce1658: repair (llr_ready's 2 registers and 5 cells moved to the port), detail, clock tree (3,599 s, setup +3.7 ps at SS, hold -12.5 ps at FF on llr_ready, 5,347 hold buffers) and global route (4,286 s at 8 threads, no overflow); setup -9.9 ps on 3 station paths, hold -10.6 ps on llr_ready into llr_valid; partitions' clock pins 43 ps before the register mean at SS; detailed route started at 14 threads"

@@ -81,20 +81,23 @@ Open:
 
 * The committed top layout is still that of run top_finish_4, and the
   figures above come from it. The top's flow on main rebuilds the clock
-  tree (a clock slew guard, gates at the middle of their registers with a
-  last pass to nearby taps, the copies balanced on their SS and FF offsets),
-  repairs placement by wire length against a limit on every pin, and
-  reroutes only the changed nets and those of abutting cells in its ECO and
-  fix stages. No top layout with it is routed yet. A clean build of the
-  top from synthesis on the clean partition has reached the end of its
-  clock tree stage (clean_s13_top, 96551f9).
+  tree (a clock slew guard, gates at the middle of their registers with
+  stems under wide ones, runs of their own for gates that no nearby buffer
+  serves, the copies balanced on their SS and FF offsets, and an output
+  branch grown to the register mean), places the output stage's control
+  registers at the `llr_ready` port, repairs placement by wire length
+  against a limit on every pin, and reroutes only the changed nets and
+  those of abutting cells in its ECO and fix stages. A clean build of the
+  top on commit 9ce1658 (before the gate runs) reached global route with
+  no overflow, setup -9.9 ps at SS on 3 station paths and hold -10.6 ps
+  at FF on `llr_ready` into `llr_valid` (clean_s14_top); its detailed
+  route had not finished when this was written.
 * Top setup: -1.7 ps at SS on 2 smoother paths on the committed layout
-  (signoff_top_7, 3a13e84), whose cause is the tree's skew (runs/smoother_path.rst).
-  On a trial top at global route (top_l, 0c9a26c) the worst path is
-  -14.9 ps at SS, from the input `llr_ready` into the output stage, whose
-  control registers are clocked early on its own run; at the clean build's
-  clock tree stage that path is -123.0 ps, with those registers 115 ps
-  before the mean (clean_s13_top, 96551f9). It is not fixed.
+  (signoff_top_7, 3a13e84), whose cause is the tree's skew
+  (runs/smoother_path.rst). The input `llr_ready`, -123.0 ps at the clock
+  tree stage on 96551f9 (clean_s13_top), meets setup there on 9ce1658
+  (+3.7 ps worst at SS, clean_s14_top); its hold at FF (-12.5 ps at that
+  stage, -10.6 ps at global route) is not yet repaired.
 * Top slew, 354.0 ps against 320 ps at the far ends of 4 long spine wires
   on the committed layout (signoff_top_7, 3a13e84). The SDC on main limits every
   pin, and placement repairs long wires (top_tree_3, 8c6d251: 544 slew and 156 wire
@@ -104,19 +107,18 @@ Open:
   views on main carry the partition SDC's 30 ps edge; not yet read flat on
   a routed top.
 * Boundary clocks and port budgets fail on the committed layout (71.2 ps
-  at SS, checks_8, 3a13e84). On the trial tree of run top_tree_13 (acb3713) every
-  copy's boundary registers and the stations facing them lie within 44.7 ps
-  of their mean at SS and 28.8 ps at FF, against 47 ps (checks_15, acb3713,
-  placement estimate at the top; runs/clock_tree.rst, section 10). On the
-  clean build's own placement the same code leaves two copies outside, at
-  52.1 and 66.5 ps (checks_16, 96551f9). The port budgets are not read on
-  either.
-* Clock slew, 302 pins over 60 ps on the committed layout (checks_9, f262755). The
-  partition of mapbank_j passes sign-off's 60 ps clock-path limit
-  (signoff_mapbank_5, 710208b), and the top's trial tree has no pin over 60 ps at SS
-  or FF at placement estimate (top 45.0 ps, checks_15, acb3713). On the clean
-  build's tree 11 pins are over, up to 92.8 ps, all on one output-stage
-  gate's net, which the slew guard does not repair (checks_16, 96551f9).
+  at SS, checks_8, 3a13e84). On the clean placement of 9ce1658 with the
+  tree of ac95530, 7 of 8 copies are within 47 ps at SS, `u_part1` at
+  49.1 ps, and all 8 within 30 ps at FF (checks_19, placement estimate at
+  the top; runs/clock_tree.rst, section 11). At global route the
+  partitions' clock pins came 43 ps before the register mean at SS,
+  against 21 ps after the clock tree stage (clean_s14_top), so the copies'
+  balance moves from the estimate to the routed wires. The port budgets are not read.
+* Clock slew, 302 pins over 60 ps on the committed layout (checks_9,
+  f262755). The partition of mapbank_j passes sign-off's 60 ps clock-path
+  limit (signoff_mapbank_5, 710208b), and no clock pin of either level is
+  over 60 ps on the clean placement's trees at placement estimate (top
+  worst 47.4 ps, checks_19, ac95530).
 * The incremental ECO is not measured to its end. With only the changed
   nets and those of abutting cells (711 and 679 nets), the router's first
   pass on the committed layout's ECO database still took as much CPU as a
