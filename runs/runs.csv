@@ -147,7 +147,7 @@ top_tree_17,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"tree-only probe on the 9ce1658 
 checks_18,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"flat func SS on top_tree_17: 0 clock pins over 60 ps; 3 of 8 copies within 47 ps, worst 70.0 ps (u_part3, station 3's dispatch gate)"
 top_tree_18,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"as top_tree_17 with runs built again on their measured stage delays: 7 of 25 fed gates still 41 to 77 ps from the mean; stopped"
 top_tree_19,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,ac95530,"tree-only probe on the 9ce1658 placement: gate feeds from the latest source not past the tap, late runs built again, pads: 24 gates fed, 3 built again, none outside 30 ps; output stage control 841.7, out gate 857.9, skid gate 861.8 against the 849.1 ps mean at SS"
-checks_19,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,ac95530,"flat func SS on top_tree_19: 0 clock pins over 60 ps; 7 of 8 copies within 47 ps, u_part1 at 49.1 ps (one result register); the top's side about 20 ps after the partitions' on five copies"
+checks_19,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,ac95530,"flat func SS and FF on top_tree_19: 0 clock pins over 60 ps; at FF all 8 copies within 30 ps (worst 29.8 ps); at SS 7 of 8 copies within 47 ps, u_part1 at 49.1 ps (one result register); the top's side about 20 ps after the partitions' on five copies"
 top_tree_20,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"as top_tree_19 (ac95530) with a 20 ps gate window: 34 gates fed, 13 built again, 1 left outside 20 ps"
 checks_20,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"flat func SS on top_tree_20: 6 of 8 copies within 47 ps, u_part1 53.7 and u_part2 49.5 ps, worse than checks_19 with the 30 ps window, since the ungated registers then spread from 747 ps; the window stays at 30 ps"
 clean_s14_top,top,grt,-9.9,-16.9,-10.6,0,n/a,8554.4,9ce1658,"clean_s13's clone pulled to 9ce1658: repair (llr_ready's 2 registers and 5 cells moved to the port), detail, clock tree (3,599 s, setup +3.7 ps at SS, hold -12.5 ps at FF on llr_ready, 5,347 hold buffers) and global route (4,286 s at 8 threads, no overflow); setup -9.9 ps on 3 station paths, hold -10.6 ps on llr_ready into llr_valid; partitions' clock pins 43 ps before the register mean at SS; detailed route started at 14 threads"
