@@ -34,11 +34,19 @@ set_input_transition 30.0 [get_ports clk]
 # Test controls
 # ----------------------------------------------------------------------------
 
-# scan_en and test_mode are static in each mode (0 0 in func, 1 1 in shift),
-# so each mode times only the paths it uses.
-set test_value [dict get {func 0 shift 1} $mode]
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports test_mode]
+# scan_en and test_mode are held at 0 in func, so only the data paths of the
+# scan flops are timed.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Both are held at 1 for the whole of a shift, so no path starts at either.
+# They are cut rather than set by case analysis, because a clock gate whose
+# SE is held at 1 passes no rising edge in OpenSTA and would leave its
+# registers unclocked. The shift and the data paths are both timed.
+if {$mode eq "shift"} {
+    set_false_path -from [get_ports {scan_en test_mode}]
+}
 
 # ----------------------------------------------------------------------------
 # Derates
