@@ -71,9 +71,10 @@ handoff_sdc           = $(abspath $(shell $(PYTHON) -c 'import sys, tomllib; \
 
 handoff: $(HANDOFF_DIR)/FILES.txt  ## GDS, abstract, netlists, SPEF, SDC, budgets, timing, scan and IR of both levels into build/handoff
 
-test-handoff:  ## the port budget table and the GDS check fail on doctored inputs
+test-handoff:  ## the port budget table, the GDS check and the clock arrival check fail on doctored inputs
 	$(PYTHON) tests/flow/test_port_budgets.py
 	$(PYTHON) tests/flow/test_check_gds.py
+	$(PYTHON) tests/flow/test_clocked.py
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -127,6 +128,15 @@ $(2)/$(1)_%.sdc: $(HANDOFF_STAMP) flow/handoff/constraints.tcl flow/handoff/conf
 	    || { rm -f $$@; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/$(1)/sdc_$$*.log
 
+# Each delivered SDC is read back on the database, and a register without a
+# rising clock arrival stops the hand-off.
+$(HANDOFF_WORK)/$(1)/clocked_%.txt: $(2)/$(1)_%.sdc flow/handoff/clocked.tcl
+	$$(HANDOFF_ORFS) run RUN_SCRIPT=$(abspath flow/handoff/clocked.tcl) RUN_LOG_NAME_STEM=$(1)_$$*_clocked \
+	    HANDOFF_ODB=$(abspath $(3)) HANDOFF_SDC=$(abspath $(2)/$(1)_$$*.sdc) HANDOFF_OUT=$(abspath $$@) \
+	    HANDOFF_BLOCK_LIBS="$(11)" > $(HANDOFF_WORK)/$(1)/clocked_$$*.log 2>&1 \
+	    || { grep -v 'STA-1111\|STA-1212' $(HANDOFF_WORK)/$(1)/clocked_$$*.log | tail -20; rm -f $$@; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/$(1)/clocked_$$*.log
+
 $(2)/$(1)_scan_chains.txt: $(2)/$(1).v $(10) flow/handoff/scan_chains.py tests/scan/trace_chains.py
 	$(PYTHON) flow/handoff/scan_chains.py --netlist $(2)/$(1).v --top $(1) $(if $(10),--block sdm_mapbank=$(10)) \
 	    --database $(3) --out $$@
@@ -137,6 +147,7 @@ $(2)/$(1)_ir.txt: $(HANDOFF_STAMP) flow/handoff/ir_report.py
 
 HANDOFF_FILES += $(2)/$(1).gds $(2)/$(1).spef $(2)/$(1)_func.sdc $(2)/$(1)_shift.sdc \
                  $(2)/$(1)_scan_chains.txt $(2)/$(1)_ir.txt
+HANDOFF_CHECKS += $(HANDOFF_WORK)/$(1)/clocked_func.txt $(HANDOFF_WORK)/$(1)/clocked_shift.txt
 endef
 
 $(eval $(call handoff_level,sdm_mapbank,$(HANDOFF_PART),$(HANDOFF_PART_ODB),$(HANDOFF_PART_GDS),$(HANDOFF_PART_SPEF),$(HANDOFF_PART_CONFIG),$(HANDOFF_PART_FEEDS),$(HANDOFF_PART_SIGNOFF),,,))
@@ -180,7 +191,7 @@ HANDOFF_FILES += $(HANDOFF_TOP)/timing/flat_timing.rpt
 # Index
 # ----------------------------------------------------------------------------
 
-$(HANDOFF_DIR)/FILES.txt: $(HANDOFF_FILES) flow/handoff/file_list.py
+$(HANDOFF_DIR)/FILES.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS) flow/handoff/file_list.py
 	$(PYTHON) flow/handoff/file_list.py --root $(HANDOFF_DIR) --rcx-rules $(HANDOFF_RCX_RULES) \
 	    --source sdm_mapbank/sdm_mapbank.gds=$(HANDOFF_PART_GDS) --source sdm_top/sdm_top.gds=$(HANDOFF_TOP_GDS) \
 	    --source sdm_mapbank/sdm_mapbank.spef=$(HANDOFF_PART_SPEF) --source sdm_top/sdm_top.spef=$(HANDOFF_TOP_SPEF) \

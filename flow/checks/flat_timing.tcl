@@ -94,17 +94,6 @@ foreach line [split $log "\n"] {
     }
 }
 
-# Every clock gate's SE is scan_en or test_mode, and OpenSTA passes no rising
-# edge through a gate whose SE is held at 1. With the SDC's shift values, the
-# registers behind the 362 gates of the top were untimed, among them both
-# ends of the scan paths that miss hold (probe shift_icg_1). A shift session
-# therefore leaves scan_en and test_mode free, as the flow does, and times
-# both the shift and the capture paths at the shift period.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set_false_path -from [get_ports {scan_en test_mode}]
-}
-
 # The SRAMs have only a typical view, so their own delays get 10% each way,
 # as in the partition's SDC, which the flat run does not read.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
