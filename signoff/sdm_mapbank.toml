@@ -25,10 +25,10 @@ name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
 # Port budgets: the partition spends at most 40% of the period between a pin
-# and its port register, so 60% lies outside. In shift the scan ports do the
-# same, since the top's own scan ports take 30% and its route to the south
+# and its port register, so 60% lies outside. In shift the test ports do the
+# same, since the top's own test ports take 30% and its route to the south
 # edge comes on top. In func the top gates the scan outputs with scan_en, and
-# the scan ports keep the top's 30%.
+# the test ports keep the top's 30%.
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["func"]
@@ -38,7 +38,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
 modes = ["shift"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]

@@ -45,13 +45,10 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Both are held at 1 for the whole of a shift, so no path starts at either.
-# They are cut rather than set by case analysis, because a clock gate whose
-# SE is held at 1 passes no rising edge in OpenSTA and would leave its
-# registers unclocked. The shift and the data paths are both timed.
-if {$mode eq "shift"} {
-    set_false_path -from [get_ports {scan_en test_mode}]
-}
+# In shift both are timed as inputs at their port budgets and are not held
+# at 1, because a clock gate whose SE is held at 1 passes no rising edge in
+# OpenSTA and would leave its registers unclocked. The shift and the data
+# paths of the scan flops are then both timed.
 
 # ----------------------------------------------------------------------------
 # Derates
