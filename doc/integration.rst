@@ -504,8 +504,10 @@ its route to the south edge comes on top.
 
 Configuration registers can be written at any time, but a change takes
 effect on cells already in flight, so they should be written before
-traffic starts. A map entry written with ``MAP_CMD`` = 2 is seen by the
-next lookup once the APB transfer has completed.
+traffic starts. A setting changed while cells are in flight may apply to
+some likelihoods of a cell and not to others. A map entry written with
+``MAP_CMD`` = 2 is seen by the next lookup once the APB transfer has
+completed.
 
 11. Open items
 ==============

@@ -49,7 +49,8 @@ core is in reset and until map initialization has ended.
 A pilot is offered in every cycle in which ``pilot_valid`` is 1. There is no
 ready. A pilot is dropped, and ``PILOT_OVERFLOW`` is set, when the pilot FIFO
 (16 entries) is full. Pilots offered while the core is in reset or
-initializing are ignored without setting a status bit.
+initializing are ignored without setting a status bit. Pilots are taken from
+two cycles before the first cycle in which ``cell_ready`` is 1 after a reset.
 
 2.3 Likelihood output
 ---------------------
@@ -73,11 +74,16 @@ not list ends with ``pslverr`` and reads 0.
 3. Registers
 ============
 
-The registers are listed in the following table. ``pclk`` registers answer in
-the first access cycle. Core registers and map commands are carried to the
-core domain, so their access phase lasts several cycles. A core register
-access or a map command while the core is in reset or initializing ends with
-``pslverr`` and has no effect.
+``pclk`` registers answer in the first access cycle. So do an unlisted address
+and a core access made while ``STATUS.CORE_READY`` is 0, both with
+``pslverr``. Core registers and map commands are carried to the core domain,
+so their access phase lasts several cycles. A core register access or a map
+command while the core is in reset or initializing ends with ``pslverr`` and
+has no effect. A write to ``ID`` or ``STATUS`` completes without ``pslverr``
+and changes nothing.
+
+The registers are listed in the following table. Bits outside a register's
+field read as 0 and are ignored on writes.
 
 ======  ====================  ======  ======  ==========  ====================================
 Offset  Name                  Access  Domain  Reset       Content
@@ -98,17 +104,18 @@ Offset  Name                  Access  Domain  Reset       Content
 0x040   ``MAP_INDEX``         RW      pclk    0           subcarrier index, bits 14:0
 0x044   ``MAP_DATA0``         RW      pclk    0           entry bits 31:0
 0x048   ``MAP_DATA1``         RW      pclk    0           entry bits 63:32
-0x04C   ``MAP_CMD``           WO      core    --          1: read the entry at
-                                                          ``MAP_INDEX`` into ``MAP_DATA0`` and
-                                                          ``MAP_DATA1``; 2: write them to the
-                                                          entry; 0: no effect; reads 0
+0x04C   ``MAP_CMD``           WO      core    --          command, bits 31:0; 1: read the
+                                                          entry at ``MAP_INDEX`` into
+                                                          ``MAP_DATA0`` and ``MAP_DATA1``;
+                                                          2: write them to the entry; 0: no
+                                                          effect; any other 32-bit value ends
+                                                          with ``pslverr``; reads 0
 ======  ====================  ======  ======  ==========  ====================================
 
 A ``MAP_CMD`` write completes (``pready``) only when the command has finished:
 a read once the entry is in ``MAP_DATA0`` and ``MAP_DATA1``, a write once the
-entry has been written into its SRAM. Other values of ``MAP_CMD`` end with
-``pslverr``. A read of ``MAP_CMD`` is answered by the APB side with 0 and
-is not a command.
+entry has been written into its SRAM. A read of ``MAP_CMD`` is answered by
+the APB side with 0 and is not a command.
 
 4. Outcomes where requests meet
 ===============================
@@ -123,6 +130,8 @@ Lookup and read-modify-write on one entry                              The looku
                                                                        or after the update, never a mix. Which one
                                                                        is free.
 Two updates of one entry from one source                               Applied in arrival order.
+A pilot estimate and an APB map write of one entry                     Applied one after the other, in a free
+                                                                       order.
 A write-back and a map update of one entry                             Applied one after the other, in a free
                                                                        order. A tracker update and a pilot average
                                                                        commute.
@@ -137,7 +146,9 @@ Two lanes looking up one bank in one cycle                             Round-rob
                                                                        more at its station.
 A read and a write on one SRAM in one cycle                            The read goes first; the write waits in the
                                                                        write buffer.
-``rst_n`` during an APB core access The access ends with ``pslverr``.
+``rst_n`` during an APB core access                                    The access ends within 6 ``pclk`` cycles,
+                                                                       with ``pslverr`` unless the core's
+                                                                       acknowledge was already on its way.
 ``presetn`` during an APB core access                                  The core completes an access it has seen;
                                                                        the APB side waits for its acknowledge to
                                                                        fall before the next core access.

@@ -107,9 +107,9 @@ Reset        Effect
              every address (section 6.6). Until every bank is ready,
              ``cell_ready`` stays low, pilots are ignored, and an APB access
              to a core register or to the map ends with ``pslverr``. An APB
-             access that was in progress ends with ``pslverr``, unless the
-             core's acknowledge was already on its way, in which case it
-             ends normally within 6 ``pclk`` cycles of the reset. Whether an
+             access that was in progress ends within 6 ``pclk`` cycles of
+             the reset, with ``pslverr`` unless the core's acknowledge was
+             already on its way, in which case it ends normally. Whether an
              APB map write issued before the reset reached the map is not
              defined, since the map is initialized again.
 ``presetn``  The APB slave returns to idle and ``pready`` falls. The core
@@ -117,10 +117,14 @@ Reset        Effect
              already seen is completed by the core (an APB map write then
              reaches the map), and the APB side waits until that access's
              acknowledge has returned low before it starts another core
-             access. The core takes its own copy of a map command's index
-             and entry when it starts the command, so a new request cannot
-             change a command in progress. ``MAP_INDEX``, ``MAP_DATA0`` and
-             ``MAP_DATA1`` return to 0.
+             access. The core has seen an access cut after its setup phase,
+             unless that access was still waiting for an earlier command
+             that ``presetn`` cut. One cut in its setup phase or in that wait
+             may or may not be completed. The core takes its own copy of a map
+             command's index and entry when it starts the command, so a new
+             request cannot change a command in progress. ``MAP_INDEX``,
+             ``MAP_DATA0`` and ``MAP_DATA1`` return to 0, and a map read
+             that the reset cut off does not load them.
 ===========  ===============================================================
 
 The minimum reset lengths follow from the synchronizers and the handshake.
@@ -511,6 +515,7 @@ four different banks.
 
 The dispatcher deals cells in arrival order to lanes 0 to 7 and back to 0, two
 per cycle: the earlier cell of a beat goes to the lane after the last one used.
+After ``rst_n`` the first cell goes to lane 0.
 ``cell_ready`` is high when both target lanes hold a dispatch credit and the
 core is ready. Each lane has eight credits, one per slot of its in-order buffer.
 
@@ -616,14 +621,13 @@ doc/interface.rst.
 ========
 
 Full scan uses ``SDFH`` flip-flops swapped in after synthesis and stitched by
-location. Each partition has two chains, passed through the top as
-``scan_in[2n+1:2n]`` for ``u_partn``. The spine's core registers are spread
-over chains 0 to 15 ahead of the partitions, and the ``pclk`` registers form
-chain 16. Chains never mix clocks and never end on a synchronizer's first
-stage. Each chain of the top leaves through an AND gate with ``scan_en`` next
-to its ``scan_out`` pin, so the scan outputs stay low in functional mode and
-the chain ends in the top row of partitions, up to 600 um from the south
-edge, have no timed path to the pins at 943 ps.
+location. Each partition has two chains, and chain k of the top (0 to 15)
+enters ``u_part(k/2)`` straight from ``scan_in[k]``. The spine's core
+registers of chain k follow the partition's chain and end near the
+``scan_out[k]`` pin. The ``pclk`` registers form chain 16. Chains never mix
+clocks and never end on a synchronizer's first stage. Each chain of the top
+leaves through an AND gate with ``scan_en`` next to its ``scan_out`` pin, so
+the scan outputs stay low in ``func``.
 
 11. Sizing
 ==========
@@ -720,7 +724,8 @@ trunk's end.
   registers, with every clock gate a plain sink. Each gate then moves up
   that tree, at most 80 um from itself, to the buffer whose arrival plus the
   gate's own delay comes nearest the register mean, until no gate moves.
-  The gates are ICGx5 in LVT.
+  The gates are ICGx8DC in LVT, and the ECO stage swaps a gate whose enable
+  fails setup to the SLVT flavour.
 * The partition branch is an H-tree of BUFx16f. The eight ``clk`` pins
   stand on the two spine edges, two near the die's centre line and two
   173 um out on either side. A run to a point on each edge, one from there
