@@ -168,6 +168,12 @@ registers, and is written with ``-reference_pin`` on the register nearest
 that mean at every corner. The written files therefore hold for the
 handed-off netlist only, and a new netlist needs the source SDC.
 
+In ``shift``, ``scan_en`` and ``test_mode`` are timed at their port budgets
+and are not held at 1 by case analysis, because OpenSTA passes no rising
+edge through a clock gate whose SE is held at 1. ``make handoff`` reads each
+written file back on its database and stops on a register without a rising
+clock arrival.
+
 2.8 Port budgets
 ----------------
 
@@ -495,9 +501,9 @@ The only paths of the top that fail, in sign-off (run signoff_top_7) and
 in flat timing (run checks_8), lie inside the block.
 
 The partition's own budgets are 60% of the period outside on every data
-pin (565.8 ps in ``func``), 30% on the test pins in ``func`` and 60% on its
-scan pins in ``shift`` (6,000 ps), since the top's scan ports take 30% and
-its route to the south edge comes on top.
+pin (565.8 ps in ``func``), 30% on the test pins in ``func`` and 60% on
+them in ``shift`` (6,000 ps), since the top's test ports take 30% and its
+route to the south edge comes on top.
 
 10. Software
 ============
