@@ -109,16 +109,14 @@ step_time budgets
 # Setup is repaired at SS, hold at FF and SS. Hold keeps a margin for flat
 # timing, which read hold inside a block 4 to 6 ps worse than alone.
 # Hold is repaired with scan_en and test_mode free, so that the shift paths
-# from QN to SI get their buffers too; the mode's values are set back after.
-# Both ports are static in either mode, so their own paths are cut meanwhile.
+# from QN to SI and from scan_en to SE get their buffers too; the mode's
+# values are set back after.
 
 repair_timing -setup -setup_margin $tree(setup_margin) -repair_tns 100
 step_time repair_setup
 
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $tree(hold_margin)
-unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 step_time repair_hold
 

@@ -17,6 +17,15 @@ set before [report_stage_figures eco_before]
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 
+# Shift paths (QN to SI, scan_en to SE) are timed with the test controls free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set test_hold_ff [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+set test_hold_ss [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] min]}]
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "ECO: hold with scan_en and test_mode free %.1f ps at FF, %.1f ps at SS" \
+    $test_hold_ff $test_hold_ss]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -102,6 +111,7 @@ set electrical_before [report_electrical_violations]
 set misses [expr {[dict get $before setup_wns_ss] < 0.0 ||
                   [dict get $before hold_wns_ff] < $eco_hold_margin ||
                   [dict get $before hold_wns_ss] < $eco_hold_margin ||
+                  $test_hold_ff < $eco_hold_margin || $test_hold_ss < $eco_hold_margin ||
                   [llength $unbuffered] > 0 || [llength $unbuffered_out] > 0 ||
                   $electrical_before > 0}]
 set drc_count 0
@@ -135,9 +145,7 @@ if {$misses} {
 
     repair_timing -setup -setup_margin 0 -repair_tns 100
     unset_case_analysis [get_ports {scan_en test_mode}]
-    set_false_path -from [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin $eco_hold_margin
-    unset_path_exceptions -from [get_ports {scan_en test_mode}]
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     step_time repair_timing
 

@@ -39,9 +39,7 @@ step_time repair_design
 
 repair_timing -setup -setup_margin $tree(setup_margin) -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $tree(hold_margin)
-unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement

@@ -47,6 +47,15 @@ proc load_constraints {} {
     set_wire_rc -clock -layer M5
 }
 
+# Hold is repaired with scan_en and test_mode free, so that the shift paths
+# (scan_en to SE, test enables of the clock gates) get their buffers too.
+# The func values are set back after.
+proc repair_hold_free {body} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    uplevel 1 $body
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 proc open_stage {name} {
     load_libraries
     read_db $::env(TOP_BUILD)/$name.odb

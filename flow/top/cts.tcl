@@ -141,7 +141,7 @@ write_db $::env(TOP_BUILD)/5_cts_tree.odb
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::max_wire_length
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_hold_free { repair_timing -hold -hold_margin 10 -max_buffer_percent 20 }
 detailed_placement -max_displacement $legal_reach
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/5_check_placement.rpt

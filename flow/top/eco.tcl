@@ -60,10 +60,11 @@ report_output_stage [output_control_pins]
 # against 320 ps after the route (run signoff_top_4).
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $::max_wire_length
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-
-# Hold endpoints that repair left, from the registers
-buffer_hold_pins [all_registers -data_pins] 0.0 eco
+# Hold endpoints that repair left get a buffer at their pin.
+repair_hold_free {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+    buffer_hold_pins [all_registers -data_pins] 0.0 eco
+}
 
 legalize_new_cells $block $places
 set touched [changed_nets $block $places]

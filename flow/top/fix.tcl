@@ -41,7 +41,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 
 set partition_inputs [get_pins -quiet -of_objects [get_cells -filter "ref_name == sdm_mapbank"] \
                           -filter "direction == input"]
-buffer_hold_pins [concat [all_registers -data_pins] $partition_inputs] 2.0 fix
+repair_hold_free { buffer_hold_pins [concat [all_registers -data_pins] $partition_inputs] 2.0 fix }
 
 legalize_new_cells $block $places
 set touched [changed_nets $block $places]

@@ -46,7 +46,7 @@ route_with_overflow grt_design {
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+repair_hold_free { repair_timing -hold -hold_margin 10 -max_buffer_percent 10 }
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 route_with_overflow grt_timing {
