@@ -151,3 +151,8 @@ checks_19,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,ac95530,"flat func SS and FF on top_t
 top_tree_20,top,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"as top_tree_19 (ac95530) with a 20 ps gate window: 34 gates fed, 13 built again, 1 left outside 20 ps"
 checks_20,top,flat,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"flat func SS on top_tree_20: 6 of 8 copies within 47 ps, u_part1 53.7 and u_part2 49.5 ps, worse than checks_19 with the 30 ps window, since the ungated registers then spread from 747 ps; the window stays at 30 ps"
 clean_s14_top,top,grt,-9.9,-16.9,-10.6,0,n/a,8554.4,9ce1658,"clean_s13's clone pulled to 9ce1658: repair (llr_ready's 2 registers and 5 cells moved to the port), detail, clock tree (3,599 s, setup +3.7 ps at SS, hold -12.5 ps at FF on llr_ready, 5,347 hold buffers) and global route (4,286 s at 8 threads, no overflow); setup -9.9 ps on 3 station paths, hold -10.6 ps on llr_ready into llr_valid; partitions' clock pins 43 ps before the register mean at SS; detailed route started at 14 threads"
+shift_early_1,top,early,n/a,n/a,n/a,n/a,n/a,n/a,01721c5,"signoff --early on the synthesized top with scan_en and test_mode cut in shift (set_false_path) instead of held by case analysis: constrained fails, both inputs cut in every mode and pclk to clk paths to 114 clock gate SE pins without a bound; see runs/shift_timing.rst"
+shift_early_2,top,early,n/a,n/a,n/a,n/a,n/a,n/a,ff87b59,"signoff --early on the synthesized top with scan_en and test_mode timed at their port budgets in shift: exceptions, sdc and constrained pass; the placed partition's early run then failed sdc on both ports at 30% in shift, since its shift entry takes 60%; see runs/shift_timing.rst"
+shift_clocked_1,sdm_mapbank,probe,n/a,n/a,n/a,n/a,n/a,n/a,ff87b59,"flow/handoff/clocked.tcl on the placed partition in shift: 726 of 8444 registers without a rising clock arrival under the SDC of 788bccd (case analysis at 1), none under ff87b59's; see runs/shift_timing.rst"
+shift_hold_1,sdm_mapbank,probe,n/a,n/a,-52.5,n/a,n/a,n/a,ff87b59,"shift session on the partition's clock tree stage (placement estimate) with the flow's hold repair still cutting scan_en: 0 of 8444 registers unclocked; hold -52.5 ps at SS and -35.8 ps at FF on 21 SE pins of u_lane.u_result fed straight from scan_en, clocked 73 ps after the port registers' mean; see runs/shift_timing.rst"
+shift_hold_2,sdm_mapbank,probe,n/a,n/a,-22.9,n/a,n/a,n/a,f3b316d,"as shift_hold_1 with scan_en and test_mode timed in the hold repair (137 hold buffers): scan_en paths +7.9 ps at FF and +29.9 ps at SS; worst hold -22.9 ps at FF on input-port registers, as in func, left to the global route stage; see runs/shift_timing.rst"

@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. shift_timing.rst : scan shift timing with every gated register clocked
+.. ===========================================================================
+
+==========================================
+Shift timing: clock gates under test enable
+==========================================
+
+1. Cause
+========
+
+Each clock gate takes ``scan_en || test_mode`` on its SE pin. Both SDCs held
+``scan_en`` and ``test_mode`` at 1 by case analysis in ``shift``, and
+OpenSTA passes no rising edge through an ICG whose SE (or ENA) is held at 1.
+Every register behind a gate then had no clock arrival in ``shift``, and no
+path into or out of it was timed. The sign-off sessions and the hand-off's
+shift SDC read those constraints.
+
+The hand-off check ``flow/handoff/clocked.tcl`` reads a written SDC back on
+its database and fails on a register clock pin without a rising arrival.
+On the placed partition in ``shift`` (probe shift_clocked_1)::
+
+    SDC of 788bccd   Error: clocked: 726 of 8444 registers have no rising
+                     clock arrival ..., such as u_bank.apb_high[0]$_DFF_P_/CLK
+    SDC of ff87b59   clocked: 8444 registers clocked under sdm_mapbank.sdc
+
+``tests/flow/test_clocked.py`` runs it on a flop, an ICG and a gated flop:
+SE free passes, SE or ENA held at 1, an SDC without a clock and a missing
+SDC each fail (5 of 5, in ``make test-handoff``).
+
+2. Constraints
+==============
+
+A first mend cut both ports in ``shift`` with ``set_false_path -from``.
+Sign-off's constrained check failed it on the synthesized top (run
+shift_early_1)::
+
+    fail crossings/shift: pclk to clk: no bound on the paths to
+         g_station[0].u_lane_station.g_result[0].u_gate.u_icg/SE, ... and 112 more
+    fail inputs: 2 inputs are cut in every mode (give an asynchronous one a
+         set_max_delay): scan_en, test_mode
+
+Both ports are therefore timed in ``shift`` at their port budgets, with no
+case analysis and no exception. The partition's shift SDC gives them the
+60% outside that its scan ports already had, which sign-off's port entry for
+``shift`` asks (the early run read ``[0, 3] ns as written at SS (min at most
+0, max at least 6)``). Early runs on ff87b59 then pass exceptions, sdc and
+constrained at both levels (shift_early_2).
+
+3. Hold on the newly timed paths
+================================
+
+Both flows repaired hold with the test controls free but the two ports
+cut, so the paths from ``scan_en`` to the SE pins had never been repaired.
+A shift session on the partition's clock tree stage (placement estimate,
+probe shift_hold_1) found::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_lane.u_result.res_llr[51]$_DFFE_PP_
+      311.98   clock network delay (propagated)
+    21   23.93   77.58   36.43  348.41 v scan_en (in)
+      384.96   clock network delay (propagated)           (capture)
+      -52.45   slack (VIOLATED)                           (SS)
+
+The port drives 21 SE pins of ``u_lane.u_result`` directly, and their
+registers are clocked 73 ps after the port registers' mean. The partition's
+clock tree, global route and ECO stages and the top's clock tree, global
+route, ECO and fix stages now repair hold with both ports timed. The
+partition's ECO also opens when hold with both ports free is under its
+margin. With that flow (f3b316d) the same session read the ``scan_en``
+paths at +7.9 ps at FF and +29.9 ps at SS after 137 hold buffers
+(shift_hold_2).
+
+=============  =================  ==================
+Probe          ``scan_en`` to SE  Registers unclocked
+=============  =================  ==================
+shift_hold_1   -52.5 ps SS        0 of 8,444
+shift_hold_2   +7.9 ps FF         0 of 8,444
+=============  =================  ==================
