@@ -190,10 +190,10 @@ puts "feed channel: $repeaters repeaters at $feed_location"
 # ----------------------------------------------------------------------------
 # Long spine and feed-through nets get repeaters by length here, where their
 # wire is planned, and not first in the fix stage after routing.
-# scan_en and test_mode are constant in both modes, so repair leaves their
-# nets alone, and the scan enable would drive 9,500 pins from one buffer. The
-# case analysis is lifted for the design repair alone, so that both nets get
-# trees within the cells' load limits.
+# scan_en and test_mode are held by case analysis in func, the flow's mode,
+# so repair leaves their nets alone, and the scan enable would drive 9,500
+# pins from one buffer. The case analysis is lifted for the design repair
+# alone, so that both nets get trees within the cells' load limits.
 
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::max_wire_length
