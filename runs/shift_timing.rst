@@ -77,3 +77,35 @@ Probe          ``scan_en`` to SE  Registers unclocked
 shift_hold_1   -52.5 ps SS        0 of 8,444
 shift_hold_2   +7.9 ps FF         0 of 8,444
 =============  =================  ==================
+
+4. Partition laid out again (mapbank_k)
+=======================================
+
+The partition was built from a fresh clone of f3b316d at 10 threads, from
+synthesis to GDS and views (stage times in runs/runs.csv). Its layout is new,
+since the hold repair now buffers the ``scan_en`` paths.
+
+================  ==========  ===========  ==============  ================
+Stage             Setup (SS)  Hold (FF)    Shift hold      Notes
+================  ==========  ===========  ==============  ================
+Clock tree        n/a         -22.9 ps     +7.9 ps FF on   137 hold buffers
+                                           ``scan_en``
+Global route      +5.2 ps     +10.0 ps     +8.9 ps         635 hold buffers
+Route and ECO     +0.5 ps     +6.2 ps      n/a             0 violations
+================  ==========  ===========  ==============  ================
+
+The shift figures come from the probe sessions shift_hold_2 and shift_grt
+(placement and global-route estimates). The ECO opened with hold at 3.0 ps
+at FF with both test controls free, under its 6 ps margin, and with two
+input and two output ports without a buffer of their own; it changed 65
+cells and rerouted 70 nets.
+
+The check of section 1 was also run the way ``make handoff`` runs it, on
+the final database (probe shift_clocked_2). ``constraints.tcl`` wrote the
+shift SDC from the constraints of 788bccd and from those of 32b0e71, and
+``clocked.tcl`` read each back::
+
+    788bccd  2 set_case_analysis lines written
+             Error: clocked: 726 of 8444 registers have no rising clock arrival
+    32b0e71  no set_case_analysis line written
+             clocked: 8444 registers clocked under sdm_mapbank_shift_new.sdc
