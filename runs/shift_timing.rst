@@ -109,3 +109,15 @@ shift SDC from the constraints of 788bccd and from those of 32b0e71, and
              Error: clocked: 726 of 8444 registers have no rising clock arrival
     32b0e71  no set_case_analysis line written
              clocked: 8444 registers clocked under sdm_mapbank_shift_new.sdc
+
+5. Top placed on the new constraints
+====================================
+
+The top was built again from the same clone on mapbank_k's views. On its
+placed database, ``clocked.tcl`` in ``shift`` read 4,960 of 9,565 spine
+registers without a rising clock arrival under the SDC of 788bccd, and none
+under that of 32b0e71 (probe shift_clocked_3)::
+
+    Error: clocked: 4960 of 9565 registers have no rising clock arrival
+           under old_top.sdc, such as g_station[0].u_lane_station.dsp_cell[0]$_DFF_P_/CLK
+    clocked: 9565 registers clocked under sdm_top.sdc
