@@ -39,13 +39,12 @@ proc is_port_buffer {master} {
 
 # Input ports that reach a cell other than a buffer or inverter. Hold repair
 # buffers single loads of an input, which leaves the port driving logic
-# beside its hold buffer. scan_en and test_mode are held by case analysis in
-# func, the flow's mode, and keep the buffer tree that placement gave them;
-# unread inputs have no load.
+# beside its hold buffer; the test controls too, since their hold is
+# repaired. Unread inputs have no load.
 proc unbuffered_inputs {block} {
     set ports {}
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {scan_en test_mode}} {
+        if {[$bterm getIoType] ne "INPUT"} {
             continue
         }
         set net [$bterm getNet]
