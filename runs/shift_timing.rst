@@ -121,3 +121,25 @@ under that of 32b0e71 (probe shift_clocked_3)::
     Error: clocked: 4960 of 9565 registers have no rising clock arrival
            under old_top.sdc, such as g_station[0].u_lane_station.dsp_cell[0]$_DFF_P_/CLK
     clocked: 9565 registers clocked under sdm_top.sdc
+
+6. Partition sign-off (signoff_mapbank_7 and signoff_mapbank_8)
+===============================================================
+
+The full run on mapbank_k (signoff_mapbank_7, 50 min at -j 4) timed every
+register in both modes and passed slack in all 36 items. One check failed::
+
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: test_mode
+
+=======  =========  ==========  ==========
+Mode     Setup SS   Hold FF     Hold SS
+=======  =========  ==========  ==========
+func     +0.5 ps    +6.8 ps     +24.6 ps
+shift    +1,391 ps  +6.8 ps     +24.6 ps
+=======  =========  ==========  ==========
+
+With its path now timed, ``test_mode`` took a hold buffer on one load and
+kept driving its other logic from the pin. The ECO gives every such input
+a buffer at its pin, but it left out both test controls. It no longer does
+(85bfafe), and the partition was taken again from its routed database
+through the ECO to its views.
