@@ -561,8 +561,9 @@ Cell counts                          59,179 and 41,125 synthesized against ceili
 
 The partition's sign-off run (signoff_mapbank_3) read the SDC of commit
 7a1ab8c, before the 60 ps clock slew limit and the 30 ps edge on ``clk``
-were added. The rebuilt partition of run mapbank_j, on the current SDC and
-clock stages, passes sign-off (signoff_mapbank_5, SIGNOFF PASS with 29
-checks), and a clean checkout of commit 0fde236 builds it byte for byte
-(run clean_s13). It is not in this hand-off yet, since no top is routed on
+were added. The shift SDCs of this hand-off were written from constraints
+that held ``scan_en`` and ``test_mode`` at 1, so the registers behind clock
+gates have no clock in them (section 2.7). The partition of run mapbank_k2,
+built from a clean checkout on the current SDC, shift constraints and
+flow, passes sign-off (signoff_mapbank_8, SIGNOFF PASS with 28 checks). It is not in this hand-off yet, since no top is routed on
 its views.

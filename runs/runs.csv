@@ -160,3 +160,6 @@ shift_clocked_2,sdm_mapbank,probe,n/a,n/a,n/a,n/a,n/a,n/a,32b0e71,"hand-off shif
 mapbank_k,sdm_mapbank,final,0.5,0.0,6.2,0,0,n/a,f3b316d,"partition from a fresh clone at 10 threads with hold repaired with scan_en and test_mode timed (synthesis 157 s, placement 124, clock tree 268, global route 650, route 2,044 with 0 violations, ECO 1,311, final 214, views 183): global route setup +5.2 ps, hold +10.0 ps at FF, shift hold +8.9 ps at both corners (placement and global-route estimates); ECO opened with hold 3.0 ps at FF with both controls free and 2 input and 2 output ports unbuffered, 65 new or resized cells; final setup +0.5 ps at SS, hold +6.2 ps at FF and +24.6 ps at SS, 0 DRC and antenna violations; see runs/shift_timing.rst"
 shift_clocked_3,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,32b0e71,"flow/handoff/clocked.tcl on the top's placed database (clean build of 32b0e71 on mapbank_k's views) in shift: 4960 of 9565 spine registers without a rising clock arrival under the SDC of 788bccd, none under 32b0e71's; see runs/shift_timing.rst"
 signoff_mapbank_7,sdm_mapbank,signoff,0.5,0.0,6.8,n/a,0,9071.3,f3b316d,"full signoff run on mapbank_k at -j 4 (50 min): SIGNOFF FAIL, 27 checks pass, electrical fails port_buffers on test_mode, which meets logic beside the hold buffer that its newly timed path received (the ECO left both test controls out of its port-buffer pass); slack 36 of 36: func setup +0.5 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; shift setup +1,391.6 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; clock-pin slew 37.3 ps, port skew 28.5 ps, IR 0.28%, 30.22 mW; see runs/shift_timing.rst"
+mapbank_k2,sdm_mapbank,views,0.5,0.0,6.2,0,0,9071.3,85bfafe,"mapbank_k taken again from its routed database with the ECO that buffers the test controls at their pins (ECO 1,241 s at 12 threads: 3 input and 2 output ports buffered, 66 new or resized cells, 71 nets rerouted, 119 then 0 violations; final 238 s, views 185 s): setup +0.5 ps at SS, hold +6.2 ps at FF and +24.6 ps at SS"
+signoff_mapbank_8,sdm_mapbank,signoff,0.5,0.0,6.8,n/a,0,9071.3,85bfafe,"full signoff run on mapbank_k2 at -j 6 with --record (about 31 min): SIGNOFF PASS with 28 checks; func setup +0.5 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; shift setup +1,391.6 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; electrical 13 of 13; clock-pin slew 37.3 ps, port skew 28.5 ps, IR 0.28%, 30.22 mW; see runs/shift_timing.rst"
+clean_s15_top,top,place,n/a,n/a,n/a,n/a,n/a,n/a,d2be376,"top from a fresh clone on mapbank_k2's views at 8 threads (synthesis to repair: 77, 16, 33, 344 and 71 s): detailed placement failed with DPL-0036 on wire24248, a BUFx16f repeater of the repair stage at (89.7, 38.9) um; the same build on mapbank_k's views (before the test-control ECO) passed placement and its clock tree stage (2,088 s) and was stopped for the partition's ECO"

@@ -143,3 +143,26 @@ kept driving its other logic from the pin. The ECO gives every such input
 a buffer at its pin, but it left out both test controls. It no longer does
 (85bfafe), and the partition was taken again from its routed database
 through the ECO to its views.
+
+The partition was then signed off (signoff_mapbank_8, about 31 min at
+-j 6)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    SIGNOFF PASS sdm_mapbank: 28 passed
+
+The slacks are those of signoff_mapbank_7 to the picosecond, and the
+``record`` figures were written again to runs/signoff.csv.
+
+7. Not done
+===========
+
+The top has not been laid out on these constraints. Its clean build on
+mapbank_k2's views stopped in detailed placement, where one BUFx16f
+repeater of the repair stage (``wire24248``, near (89.7, 38.9) um) found no
+legal site (DPL-0036). Its sign-off and the flat checks have therefore not
+run with the new constraints, and the top's figures in the README still
+come from top_finish_4 under the former ones. The partition's timing views
+are written in ``func`` and carry no check on ``scan_en``, ``test_mode`` or
+``scan_in`` in ``shift``, so the top's sign-off cannot judge the scan paths
+across the partition pins; only flat timing does.

@@ -15,7 +15,7 @@ The routed top of run top_finish_4 (commit e8b5978), 658.26 um square. The
 picture is drawn from the top's own database, so the eight partitions appear
 as green blocks, with the spine's registers in orange and its other cells in
 blue. The partition's own routed layout is runs/mapbank_route.png (run
-mapbank_j).
+mapbank_k2).
 
 The specification is [doc/specification.rst](doc/specification.rst), with the
 ports and registers in [doc/interface.rst](doc/interface.rst), the hand-off
@@ -36,7 +36,7 @@ so they are estimates.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Clock, partition | 943 ps, setup at SS, hold at FF and SS | setup +11.4 ps at SS, hold +6.6 ps at FF and +25.6 ps at SS | signoff_mapbank_5 (710208b) |
+| Clock, partition | 943 ps, setup at SS, hold at FF and SS, in both modes | func setup +0.5 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; shift setup +1,391.6 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS | signoff_mapbank_8 (85bfafe) |
 | Clock, top | 943 ps, setup at SS, hold at FF and SS | setup -1.7 ps at SS on 2 smoother paths, hold met at every corner (+1.6 ps at FF) | signoff_top_7 (3a13e84) |
 | Clock uncertainty | setup 28 ps, hold 8 ps | 28 ps and 8 ps on both clocks in both modes, sign-off's sdc check passes at both levels | signoff_mapbank_3 (7a1ab8c), signoff_top_7 (3a13e84) |
 | Lookup round trip | at most 8 cycles to the farthest bank | 8 cycles from every lane to every bank | `make bench-x` on the frozen RTL (c8776bd), passing in CI run ci_3a13e84 (3a13e84) |
@@ -44,11 +44,11 @@ so they are estimates.
 | Partition utilization and layers | 53%, signals on M1 to M6 | 54.4% routed, signals on M2 to M6 | checks_8 (3a13e84), signoff_mapbank_3 (7a1ab8c) |
 | Die and channels | square, channels at most 12 um, signals up to M7, power on M8 and M9 | 658.26 um square, channels 11.93 to 11.98 um, signals on M2 to M7, mesh on M8 and M9 | checks_8 (3a13e84), signoff_top_7 (3a13e84) |
 | SLVT share | at most 32% of cells | 18.6% in the partition, 8.3% in the top, 17.6% over the die | checks_8 (3a13e84) |
-| Static IR drop | 3% per rail, 0.5% in a partition and 2.5% on the top | partition 0.28% VDD and 0.26% VSS, top 1.01% and 0.98%, sum 1.29% and 1.24% | signoff_mapbank_5 (710208b), signoff_top_7 (3a13e84) |
+| Static IR drop | 3% per rail, 0.5% in a partition and 2.5% on the top | partition 0.28% at worst, top 1.01% and 0.98% | signoff_mapbank_8 (85bfafe), signoff_top_7 (3a13e84) |
 | Partition port budgets in every placement | 60% of the period outside, earliest delay at least 0, boundary clocks within 47 ps of their mean | fail at every copy, earliest delay down to -52.7 ps, latest 614.2 ps against 565.8 ps, boundary clocks 71.2 ps at SS and 52.9 ps at FF | checks_8 (3a13e84) |
 | Flat timing | setup and hold met at SS and FF in both modes, extracted | setup -1.7 ps at SS on the 2 smoother paths, hold -3.2 ps at FF on 20 `lke_entry` inputs of `u_part0` | checks_9 (f262755) |
 | Clock slew | 60 ps at every clock pin at SS (both SDCs) | 302 pins over, worst 142.7 ps at the top's leaf buffers, 70.6 ps at the SRAM clock gates, 104.2 ps at `u_part0`'s clock port buffer | checks_9 (f262755) |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, with the 60 ps clock-path limit, on the layout of run mapbank_j | signoff_mapbank_5 (710208b) |
+| Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, every register timed in both modes, on the layout of run mapbank_k2 | signoff_mapbank_8 (85bfafe) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, slack and electrical fail | signoff_top_7 (3a13e84) |
 | Sign-off scripts | every script passes | flat timing, project targets (8 of 42) and clock slew fail, both scan simulations pass | checks_9 (f262755) |
 
@@ -65,10 +65,19 @@ Closed:
 * The RTL of both levels, frozen at commit 34ffc39 (specification, section
   13). Sign-off's bench, coverage and mutant checks pass at both levels
   (signoff_mapbank_3, signoff_top_7).
-* The partition rebuilt with its new clock stages and the 60 ps clock-path
-  limit, routed to GDS with no marker and signed off (runs mapbank_j and
-  signoff_mapbank_5); a clean checkout builds it byte for byte (clean_s13).
-  Its SRAM clocks meet the flow's 50 ps window.
+* The partition, built from a fresh clone with an empty build folder,
+  routed to GDS with no marker and signed off (runs mapbank_k2 and
+  signoff_mapbank_8). Its SRAM clocks meet the flow's 50 ps window.
+* Shift timing. In `shift` both SDCs time `scan_en` and `test_mode` at
+  their port budgets instead of holding them at 1, since OpenSTA passes no
+  rising edge through a clock gate whose SE is held at 1; under the former
+  constraints 726 of 8,444 partition registers and 4,960 of 9,565 spine
+  registers had no clock in `shift` (shift_clocked_2 and 3). Both flows
+  repair hold with the two ports timed, and the partition's ECO buffers
+  them at their pins. `make handoff` reads every written SDC back and
+  stops on a register without a rising clock arrival, and
+  `make test-handoff` shows that check failing on a held SE or enable
+  (runs/shift_timing.rst).
 * The top routed with no marker through its ECO, fix and finish stages to
   GDS (run top_finish_4), where sign-off passes DRC on the deck's sample,
   LVS, IR drop, equivalence, routing and gate-level simulation
@@ -79,6 +88,15 @@ Closed:
 
 Open:
 
+* The top is not yet laid out on the shift constraints and their hold
+  repair, so its sign-off has not run with them, and the top figures above
+  were measured under the former constraints. A clean build of the top on
+  mapbank_k2's views stopped in detailed placement, where one BUFx16f
+  wire repeater of the repair stage found no legal site (DPL-0036, run
+  clean_s15_top); the same build on the views before the last ECO had
+  passed that stage. The partition's views carry no check on its test pins
+  in `shift`, so at the top only flat timing judges the scan paths across
+  the partition pins.
 * The committed top layout is still that of run top_finish_4, and the
   figures above come from it. The top's flow on main rebuilds the clock
   tree (a clock slew guard, gates at the middle of their registers with
@@ -115,8 +133,8 @@ Open:
   against 21 ps after the clock tree stage (clean_s14_top), so the copies'
   balance moves from the estimate to the routed wires. The port budgets are not read.
 * Clock slew, 302 pins over 60 ps on the committed layout (checks_9,
-  f262755). The partition of mapbank_j passes sign-off's 60 ps clock-path
-  limit (signoff_mapbank_5, 710208b), and no clock pin of either level is
+  f262755). The partition of mapbank_k2 passes sign-off's 60 ps clock-path
+  limit (signoff_mapbank_8, 85bfafe), and no clock pin of either level is
   over 60 ps on the clean placement's trees at placement estimate (top
   worst 47.4 ps, checks_19, ac95530).
 * The incremental ECO is not measured to its end. With only the changed
@@ -126,8 +144,8 @@ Open:
   7,935 markers against 22,397 (top_fix_test_2, 2274fa3): the pass works
   every region of the die, so the gain can come only from fewer passes.
 * `make signoff` has not run end to end: the partition's half ran from a
-  clean checkout (clean_s13, 0fde236, and signoff_mapbank_6, 96551f9), the
-  top's has not.
+  clean checkout (mapbank_k2 and signoff_mapbank_8, 85bfafe), the top's has
+  not.
 * The sign-off command times the top by the views as given, so its hold
   slack leaves out the early copies, and flat timing alone measures the
   partitions' earliest paths at the top.
