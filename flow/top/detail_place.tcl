@@ -6,7 +6,10 @@ source [file dirname [info script]]/common.tcl
 
 open_stage 4_2_repair
 
-detailed_placement
+# A repair buffer can land inside a partition, and a wide one then finds no
+# site within the default reach of 500 sites (27 um). A BUFx16f 27 um from
+# the nearest channel stopped the stage with DPL-0036 (run clean_s15_top).
+detailed_placement -max_displacement {100 100}
 optimize_mirroring
 global_connect
 check_placement -verbose -report_file_name $reports/4_check_placement.rpt
