@@ -160,7 +160,10 @@ The slacks are those of signoff_mapbank_7 to the picosecond, and the
 The top has not been laid out on these constraints. Its clean build on
 mapbank_k2's views stopped in detailed placement, where one BUFx16f
 repeater of the repair stage (``wire24248``, near (89.7, 38.9) um) found no
-legal site (DPL-0036). Its sign-off and the flat checks have therefore not
+legal site (DPL-0036). With a reach of 100 um (e16dd65), which a probe
+on the repair stage's database found legal, the build passed detailed
+placement and began its clock tree stage, and it is not routed. Its
+sign-off and the flat checks have therefore not
 run with the new constraints, and the top's figures in the README still
 come from top_finish_4 under the former ones. The partition's timing views
 are written in ``func`` and carry no check on ``scan_en``, ``test_mode`` or

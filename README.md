@@ -93,8 +93,9 @@ Open:
   were measured under the former constraints. A clean build of the top on
   mapbank_k2's views stopped in detailed placement, where one BUFx16f
   wire repeater of the repair stage found no legal site (DPL-0036, run
-  clean_s15_top); the same build on the views before the last ECO had
-  passed that stage. The partition's views carry no check on its test pins
+  clean_s15_top). With a 100 um reach (e16dd65) the same build passed
+  detailed placement and began its clock tree stage; it is not routed.
+  The partition's views carry no check on its test pins
   in `shift`, so at the top only flat timing judges the scan paths across
   the partition pins.
 * The committed top layout is still that of run top_finish_4, and the
