@@ -162,7 +162,8 @@ mapbank_k2's views stopped in detailed placement, where one BUFx16f
 repeater of the repair stage (``wire24248``, near (89.7, 38.9) um) found no
 legal site (DPL-0036). With a reach of 100 um (e16dd65), which a probe
 on the repair stage's database found legal, the build passed detailed
-placement and began its clock tree stage, and it is not routed. Its
+placement and its clock tree stage (setup -14.2 ps at SS, hold -13.8 ps
+at FF in func, 5,761 hold buffers), and it is not routed. Its
 sign-off and the flat checks have therefore not
 run with the new constraints, and the top's figures in the README still
 come from top_finish_4 under the former ones. The partition's timing views
