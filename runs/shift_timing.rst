@@ -94,7 +94,7 @@ Global route      +5.2 ps     +10.0 ps     +8.9 ps         635 hold buffers
 Route and ECO     +0.5 ps     +6.2 ps      n/a             0 violations
 ================  ==========  ===========  ==============  ================
 
-The shift figures come from the probe sessions shift_hold_2 and shift_grt
+The shift figures come from the probe sessions shift_hold_2 and shift_hold_3
 (placement and global-route estimates). The ECO opened with hold at 3.0 ps
 at FF with both test controls free, under its 6 ps margin, and with two
 input and two output ports without a buffer of their own; it changed 65
@@ -157,7 +157,8 @@ The slacks are those of signoff_mapbank_7 to the picosecond, and the
 7. Not done
 ===========
 
-The top has not been laid out on these constraints. Its clean build on
+The top has not been laid out on these constraints. Its clean build (run
+clean_s15_top) on
 mapbank_k2's views stopped in detailed placement, where one BUFx16f
 repeater of the repair stage (``wire24248``, near (89.7, 38.9) um) found no
 legal site (DPL-0036). With a reach of 100 um (e16dd65), which a probe

@@ -67,12 +67,12 @@ Closed:
   (signoff_mapbank_3, signoff_top_7).
 * The partition, built from a fresh clone with an empty build folder,
   routed to GDS with no marker and signed off (runs mapbank_k2 and
-  signoff_mapbank_8). Its SRAM clocks meet the flow's 50 ps window.
+  signoff_mapbank_8, 85bfafe). Its SRAM clocks meet the flow's 50 ps window.
 * Shift timing. In `shift` both SDCs time `scan_en` and `test_mode` at
   their port budgets instead of holding them at 1, since OpenSTA passes no
   rising edge through a clock gate whose SE is held at 1; under the former
   constraints 726 of 8,444 partition registers and 4,960 of 9,565 spine
-  registers had no clock in `shift` (shift_clocked_2 and 3). Both flows
+  registers had no clock in `shift` (shift_clocked_2 and 3, 32b0e71). Both flows
   repair hold with the two ports timed, and the partition's ECO buffers
   them at their pins. `make handoff` reads every written SDC back and
   stops on a register without a rising clock arrival, and
