@@ -162,5 +162,5 @@ shift_clocked_3,top,probe,n/a,n/a,n/a,n/a,n/a,n/a,32b0e71,"flow/handoff/clocked.
 signoff_mapbank_7,sdm_mapbank,signoff,0.5,0.0,6.8,n/a,0,9071.3,f3b316d,"full signoff run on mapbank_k at -j 4 (50 min): SIGNOFF FAIL, 27 checks pass, electrical fails port_buffers on test_mode, which meets logic beside the hold buffer that its newly timed path received (the ECO left both test controls out of its port-buffer pass); slack 36 of 36: func setup +0.5 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; shift setup +1,391.6 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; clock-pin slew 37.3 ps, port skew 28.5 ps, IR 0.28%, 30.22 mW; see runs/shift_timing.rst"
 mapbank_k2,sdm_mapbank,views,0.5,0.0,6.2,0,0,9071.3,85bfafe,"mapbank_k taken again from its routed database with the ECO that buffers the test controls at their pins (ECO 1,241 s at 12 threads: 3 input and 2 output ports buffered, 66 new or resized cells, 71 nets rerouted, 119 then 0 violations; final 238 s, views 185 s): setup +0.5 ps at SS, hold +6.2 ps at FF and +24.6 ps at SS"
 signoff_mapbank_8,sdm_mapbank,signoff,0.5,0.0,6.8,n/a,0,9071.3,85bfafe,"full signoff run on mapbank_k2 at -j 6 with --record (about 31 min): SIGNOFF PASS with 28 checks; func setup +0.5 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; shift setup +1,391.6 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; electrical 13 of 13; clock-pin slew 37.3 ps, port skew 28.5 ps, IR 0.28%, 30.22 mW; see runs/shift_timing.rst"
-clean_s15_top,top,place,n/a,n/a,n/a,n/a,n/a,n/a,e16dd65,"top from a fresh clone on mapbank_k2's views at 8 threads (synthesis to repair: 77, 16, 33, 344 and 71 s): detailed placement failed with DPL-0036 on wire24248, a BUFx16f repeater of the repair stage at (89.7, 38.9) um; the same build on mapbank_k's views (before the test-control ECO) passed placement and its clock tree stage (2,088 s) and was stopped for the partition's ECO; with a 100 um detailed placement reach (e16dd65) the stage passed in 39 s and the clock tree stage (1,610 s at 12 threads, hold repaired with both test controls timed) gave setup -14.2 ps at SS and hold -13.8 ps at FF on 14 endpoints each in func, with 5,761 hold buffers; global route began"
+clean_s15_top,top,place,n/a,n/a,n/a,n/a,n/a,n/a,e16dd65,"top from a fresh clone on mapbank_k2's views at 8 threads (synthesis to repair: 77, 16, 33, 344 and 71 s): detailed placement failed with DPL-0036 on wire24248, a BUFx16f repeater of the repair stage at (358.9, 155.7) um inside u_part2; the same build on mapbank_k's views (before the test-control ECO) passed placement and its clock tree stage (2,088 s) and was stopped for the partition's ECO; with a 100 um detailed placement reach (e16dd65) the stage passed in 39 s and the clock tree stage (1,610 s at 12 threads, hold repaired with both test controls timed) gave setup -14.2 ps at SS and hold -13.8 ps at FF on 14 endpoints each in func, with 5,761 hold buffers; global route began"
 shift_hold_3,sdm_mapbank,probe,n/a,n/a,8.9,n/a,n/a,n/a,f3b316d,"shift session on mapbank_k's global route stage (global-route estimate): worst hold +8.9 ps at FF and SS over all paths, scan_en to SE +9.0 ps at FF and +31.1 ps at SS; 0 of 8444 registers unclocked; see runs/shift_timing.rst"

@@ -160,7 +160,7 @@ The slacks are those of signoff_mapbank_7 to the picosecond, and the
 The top has not been laid out on these constraints. Its clean build (run
 clean_s15_top) on
 mapbank_k2's views stopped in detailed placement, where one BUFx16f
-repeater of the repair stage (``wire24248``, near (89.7, 38.9) um) found no
+repeater of the repair stage (``wire24248``, at (358.9, 155.7) um, inside u_part2) found no
 legal site (DPL-0036). With a reach of 100 um (e16dd65), which a probe
 on the repair stage's database found legal, the build passed detailed
 placement and its clock tree stage (setup -14.2 ps at SS, hold -13.8 ps
