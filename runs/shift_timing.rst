@@ -2,9 +2,9 @@
 .. shift_timing.rst : scan shift timing with every gated register clocked
 .. ===========================================================================
 
-==========================================
+===========================================
 Shift timing: clock gates under test enable
-==========================================
+===========================================
 
 1. Cause
 ========
