@@ -174,6 +174,13 @@ edge through a clock gate whose SE is held at 1. ``make handoff`` reads each
 written file back on its database and stops on a register without a rising
 clock arrival.
 
+The partition's timing views (section 2.4) are written in ``func``, where
+``scan_en`` and ``test_mode`` are held at 0, so they have no check on those
+two pins. A top timed with the views therefore does not judge the paths
+from its test controls to the partition pins in ``shift``; flat timing
+(section 2.9) and the port budget table (section 2.8) do. ``scan_in`` has
+setup and hold checks in the views and ``scan_out`` a clock arc.
+
 2.8 Port budgets
 ----------------
 

@@ -168,6 +168,9 @@ at FF in func, 5,761 hold buffers), and it is not routed. Its
 sign-off and the flat checks have therefore not
 run with the new constraints, and the top's figures in the README still
 come from top_finish_4 under the former ones. The partition's timing views
-are written in ``func`` and carry no check on ``scan_en``, ``test_mode`` or
-``scan_in`` in ``shift``, so the top's sign-off cannot judge the scan paths
-across the partition pins; only flat timing does.
+are written in ``func``, where ``scan_en`` and ``test_mode`` are held at 0,
+so they carry no check on those two pins, and the top's sign-off cannot
+judge the paths from the test controls to the partition pins; only flat
+timing does. ``scan_in`` has setup and hold checks in the views and
+``scan_out`` a clock arc (slow view of mapbank_k2), so the chain's data
+paths across the partition pins are timed by the views in both modes.

@@ -96,9 +96,11 @@ Open:
   clean_s15_top). With a 100 um reach (e16dd65) the same build passed
   detailed placement and its clock tree stage (setup -14.2 ps at SS, hold
   -13.8 ps at FF in func, 5,761 hold buffers); it is not routed.
-  The partition's views carry no check on its test pins
-  in `shift`, so at the top only flat timing judges the scan paths across
-  the partition pins.
+  The partition's views are written in `func`, where `scan_en` and
+  `test_mode` are held at 0, so they carry no check on those two pins
+  (`scan_in` has setup and hold checks and `scan_out` a clock arc, read
+  in the slow view of mapbank_k2). At the top only flat timing judges the
+  paths from the test controls to the partition pins.
 * The committed top layout is still that of run top_finish_4, and the
   figures above come from it. The top's flow on main rebuilds the clock
   tree (a clock slew guard, gates at the middle of their registers with
