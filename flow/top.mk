@@ -120,7 +120,7 @@ top_files_grt       = flow/top/global_route.tcl $(TOP_ROUTE_COMMON)
 top_files_route     = flow/top/detail_route.tcl $(TOP_ROUTE_COMMON)
 top_files_eco       = flow/top/eco.tcl flow/top/output_branch.tcl flow/top/reroute.tcl $(TOP_ROUTE_COMMON)
 top_files_fix       = flow/top/fix.tcl flow/top/reroute.tcl $(TOP_ROUTE_COMMON)
-top_files_final     = flow/top/finish.tcl flow/common/vt_swap.tcl $(TOP_ROUTE_COMMON)
+top_files_final     = flow/top/finish.tcl flow/top/reroute.tcl flow/common/vt_swap.tcl $(TOP_ROUTE_COMMON)
 top_files_gds       = $(TOP_MACRO_LEF) $(TOP_MACRO_GDS)
 top_settings_gds    = TOP_GDS_EMPTY
 

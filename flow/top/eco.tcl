@@ -7,11 +7,10 @@ source [file dirname [info script]]/output_branch.tcl
 source [file dirname [info script]]/reroute.tcl
 
 set ::clock_tree_built 1
-open_stage 7_route
+open_routed_stage 7_route
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-read_routed 7_route
 stage_report 8_eco_before
 
 # ----------------------------------------------------------------------------

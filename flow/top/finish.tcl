@@ -3,9 +3,10 @@
 # ============================================================================
 
 source [file dirname [info script]]/tree_route.tcl
+source [file dirname [info script]]/reroute.tcl
 
 set ::clock_tree_built 1
-open_stage 9_fix
+open_routed_stage 9_fix
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -20,7 +21,6 @@ set block [ord::get_db_block]
 # and cells on hold paths at FF near zero a slower flavour, for the misses
 # that sign-off's own extraction found after that run (signoff_top_3).
 
-read_routed 9_fix
 source [file dirname [file dirname [file normalize [info script]]]]/common/vt_swap.tcl
 swap_setup_paths 4
 swap_slew_drivers 300 3

@@ -6,11 +6,10 @@ source [file dirname [info script]]/tree_route.tcl
 source [file dirname [info script]]/reroute.tcl
 
 set ::clock_tree_built 1
-open_stage 8_eco
+open_routed_stage 8_eco
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-read_routed 8_eco
 stage_report 9_fix_before
 
 set places [cell_places $block]

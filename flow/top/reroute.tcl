@@ -3,6 +3,28 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Opening a routed stage
+# ----------------------------------------------------------------------------
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, which it picks when it is read, and OpenSTA can't move an input
+# delay to another register after that. Read before the parasitics, the SDC
+# picks by the pins' loads alone: on the global route stage of run
+# clean_s15_top that register clocked llr_ready 12.5 ps earlier at FF and
+# 17.3 ps earlier at SS than the one picked on the global-route parasitics,
+# and the output gate's enable read -2.6 ps of setup at SS instead of
+# -19.9 ps (probe ref_order_1). A routed stage therefore reads its SPEF
+# first, then the SDC, then the SPEF again, since a load that the SDC sets
+# after the SPEF is timed wrongly until it is read again (as the flat
+# timing check does).
+proc open_routed_stage {name} {
+    load_libraries
+    read_db $::env(TOP_BUILD)/$name.odb
+    read_routed $name
+    load_constraints
+    read_routed $name
+}
+
+# ----------------------------------------------------------------------------
 # Failing endpoints
 # ----------------------------------------------------------------------------
 # Path objects from find_timing_paths are only valid until the netlist
