@@ -154,7 +154,58 @@ The partition was then signed off (signoff_mapbank_8, about 31 min at
 The slacks are those of signoff_mapbank_7 to the picosecond, and the
 ``record`` figures were written again to runs/signoff.csv.
 
-7. Not done
+7. Top clock tree and global route (top_grt_5)
+==============================================
+
+The top was built again from a fresh clone on mapbank_k2's views. Its
+detailed placement first stopped on one BUFx16f repeater of the repair
+stage (``wire24248``, at (358.9, 155.7) um, inside u_part2), which found no
+legal site within the default reach (DPL-0036, run clean_s15_top). With a
+reach of 100 um (e16dd65), which a probe on the repair stage's database
+found legal, the build passed detailed placement and its clock tree stage
+(1,610 s at 12 threads): setup -14.2 ps at SS and hold -13.8 ps at FF in
+``func``, with 5,761 hold buffers.
+
+A ``shift`` session on that database (probe shift_hold_4, placement
+estimate) found every one of the 9,565 spine registers clocked. The paths
+from ``scan_en`` and ``test_mode`` to the SE pins met hold by 94.3 ps at FF.
+The worst ``shift`` hold misses were those of ``func``: ``llr_ready`` into
+the output stage (-21.5 ps into ``llr_valid``), and two scan SI pins at
+-2.3 and -1.7 ps.
+
+The global route stage (top_grt_5, 2,510 s at 12 threads) routed with no
+overflow after 34 extra iterations and repaired hold with both test
+controls timed (1,419 buffers). Its report reads setup -10.5 ps at SS over
+15 endpoints and hold -29.1 ps at FF on three ``llr_ready`` paths. The
+``shift`` session on it (shift_hold_5, global-route estimate) fails hold
+only on the same ``llr_ready`` paths; the worst scan SI pin has +2.4 ps and
+the test controls +92.8 ps.
+
+=======================  ==========  ===========  ==========
+Database                 Unclocked   Hold FF      Scan SI FF
+=======================  ==========  ===========  ==========
+clock tree (estimate)    0 of 9,565  -21.5 ps     -2.3 ps
+global route (estimate)  0 of 9,565  -29.1 ps     +2.4 ps
+=======================  ==========  ===========  ==========
+
+The ``llr_ready`` port budget counts from the register nearest the mean
+clock arrival, which the SDC picks when it is read. The global route stage
+reads it before any parasitics, and that register then clocked the input
+12.5 ps earlier at FF and 17.3 ps earlier at SS than the one picked on the
+global-route parasitics (probe ref_order_1)::
+
+    SDC read            llr_valid hold FF   output gate enable setup SS
+    before parasitics   -29.06 ps           -2.58 ps
+    after parasitics    -16.59 ps           -19.88 ps
+
+Read first, the SDC hid a setup miss on the output gate's enable. The
+ECO, fix and finish stages now read the SPEF, then the SDC, then the SPEF
+again, as the flat timing check does (08a2547). The global route and route
+stages of this build read the SDC first, so the global route stage's repair
+and the route stage's report rest on the earlier register; the ECO judges
+the routed design again on the register picked on its wires.
+
+8. Not done
 ===========
 
 The top has not been laid out on these constraints. Its clean build (run
