@@ -205,6 +205,40 @@ stages of this build read the SDC first, so the global route stage's repair
 and the route stage's report rest on the earlier register; the ECO judges
 the routed design again on the register picked on its wires.
 
+The route stage (top_route_6, 58 min at 12 threads) ended with no
+marker after eight router passes (21,606, 4,450, 3,900, 219, 33, 3, 3 and
+0) and no antenna violation. Its report, on the SDC read before the
+parasitics, gives setup -38.4 ps at SS over 181 endpoints and hold
+-24.3 ps at FF over 14.
+
+Sign-off picks each corner's reference register in a session of that
+corner alone, with the parasitics read first. On the partition's final
+database, the SDC read after the SPEF picks the registers of sign-off's
+effective SDCs in signoff_mapbank_8 at both SS and FF; read before it, it
+picks another register, the same at both corners (probe ref_order_2). The
+flow's stages load both corners in one session and so pick one register
+for both. Timed as sign-off times it, one corner a session, the routed top
+reads (probe route_corner_1)::
+
+    FF hold    llr_ready to llr_valid     -15.4 ps
+               llr_ready to in_ready      -12.0 ps
+               pilot_data_in[9]            -8.3 ps
+               a dsp_cell register         -6.2 ps
+    SS setup   worst (wbs_error)          -38.4 ps
+               llr_ready to llr_valid     +16.7 ps
+               output gate enable          -9.4 ps
+
+The ``llr_ready`` paths cannot meet both checks by delay alone. Their
+cells are about 2.4 times slower at SS than at FF, so the 15.4 ps that
+hold needs at FF cost about 37 ps of the 16.7 ps of setup at SS. Moving
+the output stage's clock 14.7 ps earlier at FF moves it about 21 ps at SS,
+where the clock's latency is about 1.5 times that at FF. Only a clock
+branch for the output stage that is slower at SS, relative to FF, than
+the tree at large would move its registers earlier at FF without the same
+loss at SS. This is reasoned from the figures above, and neither was
+tried. The committed layout of top_finish_4 met both checks in sign-off
+(signoff_top_7).
+
 8. Not done
 ===========
 
