@@ -198,16 +198,16 @@ proc route_incremental {block stage attempts} {
             puts "$stage: detailed route done in attempt $attempt"
             return
         }
-        # The router escapes the brackets of bus bits in the pin's name. A
-        # lazy quantifier would make the whole expression lazy in Tcl, and
-        # the name would stop at its first character (run top_fix_2).
+        # The router gives the database's name, whose bus bits keep their
+        # escaped brackets. A lazy quantifier would make the whole
+        # expression lazy in Tcl, and the name would stop at its first
+        # character (run top_fix_2).
         set pins [regexp -all -inline {DRT-1231\] [^\n]*[Pp]in (\S+) does not have access point} \
                       [exec cat $log]]
         if {![llength $pins]} {
             fail "$stage: detailed route stopped without DRT-1231: $message"
         }
         foreach {match pin} $pins {
-            set pin [string map {\\ {}} $pin]
             set slash [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
             if {$inst eq "NULL"} {
