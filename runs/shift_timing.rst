@@ -239,23 +239,41 @@ loss at SS. This is reasoned from the figures above, and neither was
 tried. The committed layout of top_finish_4 met both checks in sign-off
 (signoff_top_7).
 
+The ECO (top_eco_8, 47 min at 14 threads) read the SPEF before the SDC.
+It swapped one clock gate to SLVT, found the output stage's control
+registers at the register mean (832.1 against 832.9 ps at SS, so no stage
+was added), put 144 slew buffers in 124 nets, repaired setup from -38.4
+to +0.3 ps on the router's parasitics and put 57 hold buffers on 53
+endpoints, leaving ``llr_valid`` at -15.0 ps. It rerouted 640 changed nets
+and 1,315 beside them with no marker after eight passes. Its report reads
+setup -11.8 ps at SS over 42 endpoints and hold -14.5 ps at FF into
+``llr_valid`` and -11.0 ps into ``in_ready``. The stage's log was
+overwritten when the stage was started again by mistake and stopped at
+once; these figures come from its reports and an earlier read of the log.
+
+The fix stage (top_fix_2) stopped in its detailed route with DRT-1231 on
+``u_smoother.piece_ll_i\[6\]$_DFFE_PP_/SI``. The retry that destroys the
+wires of such a cell's nets then failed to parse the pin: a lazy
+quantifier made the whole Tcl expression lazy, and the pin read as ``u``.
+The first mend (23194da) also took the escapes out of the name, which the
+database keeps, so the stage stopped again at the same point; 3c1c1ef
+keeps the name as the router gives it. Neither change runs in the ECO,
+whose route had no DRT-1231, so the ECO's database was marked current by
+``make -t`` and only the fix stage onward was run again.
+
 8. Not done
 ===========
 
-The top has not been laid out on these constraints. Its clean build (run
-clean_s15_top) on
-mapbank_k2's views stopped in detailed placement, where one BUFx16f
-repeater of the repair stage (``wire24248``, at (358.9, 155.7) um, inside u_part2) found no
-legal site (DPL-0036). With a reach of 100 um (e16dd65), which a probe
-on the repair stage's database found legal, the build passed detailed
-placement and its clock tree stage (setup -14.2 ps at SS, hold -13.8 ps
-at FF in func, 5,761 hold buffers), and it is not routed. Its
-sign-off and the flat checks have therefore not
-run with the new constraints, and the top's figures in the README still
-come from top_finish_4 under the former ones. The partition's timing views
-are written in ``func``, where ``scan_en`` and ``test_mode`` are held at 0,
-so they carry no check on those two pins, and the top's sign-off cannot
-judge the paths from the test controls to the partition pins; only flat
-timing does. ``scan_in`` has setup and hold checks in the views and
-``scan_out`` a clock arc (slow view of mapbank_k2), so the chain's data
-paths across the partition pins are timed by the views in both modes.
+The top's fix, finish and GDS stages had not ended when this record was
+written, so the top's sign-off, its flat checks and its ``shift`` sessions
+on the routed layout have not run with the new constraints, and the top's
+figures in the README still come from top_finish_4 under the former ones.
+The ``llr_ready`` hold miss at FF (section 7) is not repaired.
+
+The partition's timing views are written in ``func``, where ``scan_en``
+and ``test_mode`` are held at 0, so they carry no check on those two pins,
+and the top's sign-off cannot judge the paths from the test controls to
+the partition pins; only flat timing does. ``scan_in`` has setup and hold
+checks in the views and ``scan_out`` a clock arc (slow view of mapbank_k2),
+so the chain's data paths across the partition pins are timed by the views
+in both modes.

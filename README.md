@@ -88,38 +88,41 @@ Closed:
 
 Open:
 
-* The top is not yet laid out on the shift constraints and their hold
-  repair, so its sign-off has not run with them, and the top figures above
-  were measured under the former constraints. A clean build of the top on
-  mapbank_k2's views stopped in detailed placement, where one BUFx16f
-  wire repeater of the repair stage found no legal site (DPL-0036, run
-  clean_s15_top). With a 100 um reach (e16dd65) the same build passed
-  detailed placement and its clock tree stage (setup -14.2 ps at SS, hold
-  -13.8 ps at FF in func, 5,761 hold buffers); it is not routed.
-  The partition's views are written in `func`, where `scan_en` and
+* The top is not yet laid out to GDS on the shift constraints and their
+  hold repair, so its sign-off has not run with them, and the top figures
+  above were measured under the former constraints. A clean build of the
+  top on mapbank_k2's views (runs top_grt_5 to top_eco_8, commits f9d23b8
+  and 57146b2) has routed with no overflow and no marker and taken its ECO:
+  setup -11.8 ps at SS over 42 endpoints and hold -14.5 ps at FF on
+  `llr_ready` into `llr_valid` (top_eco_8). Its fix stage stopped twice on
+  the parsing of a router error (top_fix_2, fixed in 3c1c1ef), and its fix,
+  finish and GDS stages had not ended when this was written. Every spine
+  register is clocked in `shift` at the clock tree and global route stages,
+  and the scan SI pins meet hold there (shift_hold_4 and 5).
+* The SDC picks the port budgets' reference register when it is read.
+  Sign-off picks it one corner a session with the parasitics read first
+  (ref_order_2, on the partition). The top's ECO, fix and finish stages
+  now read the SPEF before the SDC (08a2547); its global route and route
+  stages still read the SDC first, which moved `llr_ready`'s reference by
+  12.5 ps at FF (ref_order_1). The flow loads both corners in one session
+  and so picks one register for both, where sign-off picks one a corner.
+* The partition's views are written in `func`, where `scan_en` and
   `test_mode` are held at 0, so they carry no check on those two pins
   (`scan_in` has setup and hold checks and `scan_out` a clock arc, read
   in the slow view of mapbank_k2). At the top only flat timing judges the
   paths from the test controls to the partition pins.
 * The committed top layout is still that of run top_finish_4, and the
-  figures above come from it. The top's flow on main rebuilds the clock
-  tree (a clock slew guard, gates at the middle of their registers with
-  stems under wide ones, runs of their own for gates that no nearby buffer
-  serves, the copies balanced on their SS and FF offsets, and an output
-  branch grown to the register mean), places the output stage's control
-  registers at the `llr_ready` port, repairs placement by wire length
-  against a limit on every pin, and reroutes only the changed nets and
-  those of abutting cells in its ECO and fix stages. A clean build of the
-  top on commit 9ce1658 (before the gate runs) reached global route with
-  no overflow, setup -9.9 ps at SS on 3 station paths and hold -10.6 ps
-  at FF on `llr_ready` into `llr_valid` (clean_s14_top); its detailed
-  route had not finished when this was written.
+  figures above come from it.
 * Top setup: -1.7 ps at SS on 2 smoother paths on the committed layout
   (signoff_top_7, 3a13e84), whose cause is the tree's skew
   (runs/smoother_path.rst). The input `llr_ready`, -123.0 ps at the clock
   tree stage on 96551f9 (clean_s13_top), meets setup there on 9ce1658
-  (+3.7 ps worst at SS, clean_s14_top); its hold at FF (-12.5 ps at that
-  stage, -10.6 ps at global route) is not yet repaired.
+  (+3.7 ps worst at SS, clean_s14_top). Its hold at FF is not repaired:
+  timed one corner a session as sign-off does, the routed top of
+  top_route_6 reads -15.4 ps into `llr_valid` at FF with +16.7 ps of setup
+  at SS (route_corner_1), and neither added delay nor a uniform shift of
+  the output stage's clock trades that well enough (reasoned, not run;
+  runs/shift_timing.rst, section 7).
 * Top slew, 354.0 ps against 320 ps at the far ends of 4 long spine wires
   on the committed layout (signoff_top_7, 3a13e84). The SDC on main limits every
   pin, and placement repairs long wires (top_tree_3, 8c6d251: 544 slew and 156 wire
