@@ -264,8 +264,10 @@ whose route had no DRT-1231, so the ECO's database was marked current by
 8. Not done
 ===========
 
-The top's fix, finish and GDS stages had not ended when this record was
-written, so the top's sign-off, its flat checks and its ``shift`` sessions
+The fix stage then ran to its route (top_fix_4): the retry after DRT-1231
+routed again, but stuck at 673 markers (end-of-line keep-out, spacing and
+shorts, mostly on M1 and M2), and the stage failed on them. The top's
+finish and GDS stages have therefore not run, so the top's sign-off, its flat checks and its ``shift`` sessions
 on the routed layout have not run with the new constraints, and the top's
 figures in the README still come from top_finish_4 under the former ones.
 The ``llr_ready`` hold miss at FF (section 7) is not repaired.

@@ -95,8 +95,9 @@ Open:
   and 57146b2) has routed with no overflow and no marker and taken its ECO:
   setup -11.8 ps at SS over 42 endpoints and hold -14.5 ps at FF on
   `llr_ready` into `llr_valid` (top_eco_8). Its fix stage stopped twice on
-  the parsing of a router error (top_fix_2, fixed in 3c1c1ef), and its fix,
-  finish and GDS stages had not ended when this was written. Every spine
+  the parsing of a router error (top_fix_2, fixed in 3c1c1ef); run again,
+  its route stuck at 673 markers (top_fix_4), so finish and GDS have not
+  run. Every spine
   register is clocked in `shift` at the clock tree and global route stages,
   and the scan SI pins meet hold there (shift_hold_4 and 5).
 * The SDC picks the port budgets' reference register when it is read.
