@@ -96,7 +96,7 @@ Open:
   setup -11.8 ps at SS over 42 endpoints and hold -14.5 ps at FF on
   `llr_ready` into `llr_valid` (top_eco_8). Its fix stage stopped twice on
   the parsing of a router error (top_fix_2, fixed in 3c1c1ef); run again,
-  its route stuck at 673 markers (top_fix_4), so finish and GDS have not
+  its route stuck at 673 markers (top_fix_4, 3c1c1ef), so finish and GDS have not
   run. Every spine
   register is clocked in `shift` at the clock tree and global route stages,
   and the scan SI pins meet hold there (shift_hold_4 and 5).
@@ -121,7 +121,7 @@ Open:
   (+3.7 ps worst at SS, clean_s14_top). Its hold at FF is not repaired:
   timed one corner a session as sign-off does, the routed top of
   top_route_6 reads -15.4 ps into `llr_valid` at FF with +16.7 ps of setup
-  at SS (route_corner_1), and neither added delay nor a uniform shift of
+  at SS (route_corner_1, 08a2547), and neither added delay nor a uniform shift of
   the output stage's clock trades that well enough (reasoned, not run;
   runs/shift_timing.rst, section 7).
 * Top slew, 354.0 ps against 320 ps at the far ends of 4 long spine wires
