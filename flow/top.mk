@@ -49,9 +49,22 @@ TOP_ORFS            = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Run one of the top's own Tcl stages in the ORFS environment. A stage fails,
 # and loses its database, on any error or any constraint that matched nothing.
-top_stage           = { $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) && \
+top_run             = { $(TOP_ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) && \
                       ! grep -E "STA-[0-9]+\] [a-z ]+ '.*' not found|^Error|\[ERROR" \
-                        $(TOP_BUILD)/logs/$(2).log ; } || { rm -f $@ ; exit 1 ; }
+                        $(TOP_BUILD)/logs/$(2).log ; }
+top_stage           = $(call top_run,$(1),$(2)) || { rm -f $@ ; exit 1 ; }
+
+# An ECO stage whose detailed route stops with DRT-1231 leaves
+# <stem>_retry.odb (reroute.tcl), which route_retry.tcl routes in a new
+# session, up to three times, with the constraints read on the parasitics of
+# stage $(3). Each new session logs as <stem>_retry_<n>.
+top_routed_stage    = rm -f $(TOP_BUILD)/$(2)_retry.odb && \
+                      { $(call top_run,$(1),$(2)) || \
+                        ( export ROUTE_STAGE=$(2) ROUTE_FROM=$(3) && for n in 1 2 3 ; do \
+                            test -f $(TOP_BUILD)/$(2)_retry.odb || exit 1 ; \
+                            echo "$(2): detailed route in new session $$n" ; \
+                            ! $(call top_run,flow/top/route_retry.tcl,$(2)_retry_$$n) || exit 0 ; \
+                          done ; exit 1 ) ; } || { rm -f $@ ; exit 1 ; }
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-fix top-final
 .PHONY: top-pictures check-floorplan-top test-check-floorplan-top test-stage-checks-top clean-top
@@ -118,8 +131,9 @@ top_files_detail    = flow/top/detail_place.tcl $(TOP_COMMON)
 top_files_cts       = flow/top/cts.tcl flow/top/output_branch.tcl flow/top/clock_tree.tcl $(TOP_ROUTE_COMMON)
 top_files_grt       = flow/top/global_route.tcl $(TOP_ROUTE_COMMON)
 top_files_route     = flow/top/detail_route.tcl $(TOP_ROUTE_COMMON)
-top_files_eco       = flow/top/eco.tcl flow/top/output_branch.tcl flow/top/reroute.tcl $(TOP_ROUTE_COMMON)
-top_files_fix       = flow/top/fix.tcl flow/top/reroute.tcl $(TOP_ROUTE_COMMON)
+top_files_eco       = flow/top/eco.tcl flow/top/output_branch.tcl flow/top/reroute.tcl \
+                      flow/top/route_retry.tcl $(TOP_ROUTE_COMMON)
+top_files_fix       = flow/top/fix.tcl flow/top/reroute.tcl flow/top/route_retry.tcl $(TOP_ROUTE_COMMON)
 top_files_final     = flow/top/finish.tcl flow/top/reroute.tcl flow/common/vt_swap.tcl $(TOP_ROUTE_COMMON)
 top_files_gds       = $(TOP_MACRO_LEF) $(TOP_MACRO_GDS)
 top_settings_gds    = TOP_GDS_EMPTY
@@ -178,12 +192,12 @@ $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route $(TOP_BUILD)/6_grt.odb
 
 $(TOP_BUILD)/8_eco.odb: $(TOP_STAMPS)/eco $(TOP_BUILD)/7_route.odb
 	$(stage_start)
-	$(call top_stage,flow/top/eco.tcl,8_eco)
+	$(call top_routed_stage,flow/top/eco.tcl,8_eco,7_route)
 	$(stage_end)
 
 $(TOP_BUILD)/9_fix.odb: $(TOP_STAMPS)/fix $(TOP_BUILD)/8_eco.odb
 	$(stage_start)
-	$(call top_stage,flow/top/fix.tcl,9_fix)
+	$(call top_routed_stage,flow/top/fix.tcl,9_fix,8_eco)
 	$(stage_end)
 
 $(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final $(TOP_BUILD)/9_fix.odb

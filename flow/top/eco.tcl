@@ -92,7 +92,7 @@ write_db $::env(TOP_BUILD)/8_eco_repaired.odb
 
 # Only the nets without wires are routed; the rest keep the route stage's.
 if {[dict size $touched]} {
-    route_incremental $block 8_eco 4
+    route_incremental $block 8_eco
 } else {
     file copy -force $reports/7_route_drc.rpt $reports/8_eco_drc.rpt
 }
@@ -101,18 +101,5 @@ if {[dict size $touched]} {
 # Checks and report
 # ----------------------------------------------------------------------------
 
-global_connect
-check_placement -verbose -report_file_name $reports/8_check_placement.rpt
-save_stage 8_eco
-check_supplies
-check_overflow
-check_drc $reports/8_eco_drc.rpt
-
-extract_routed 8_eco
-stage_report 8_eco
-clock_report 8_eco
-report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-    > $reports/8_eco_paths.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 > $reports/8_eco_hold.rpt
-check_constraints
+finish_routed_stage 8_eco
 exit

@@ -63,24 +63,11 @@ route_with_overflow fix {
 write_db $::env(TOP_BUILD)/9_fix_repaired.odb
 
 # Only the nets without wires are routed; the rest keep the ECO's wires.
-route_incremental $block 9_fix 4
+route_incremental $block 9_fix
 
 # ----------------------------------------------------------------------------
 # Checks and report
 # ----------------------------------------------------------------------------
 
-global_connect
-check_placement -verbose -report_file_name $reports/9_fix_check_placement.rpt
-save_stage 9_fix
-check_supplies
-check_overflow
-check_drc $reports/9_fix_drc.rpt
-
-extract_routed 9_fix
-stage_report 9_fix
-clock_report 9_fix
-report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-    > $reports/9_fix_paths.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 > $reports/9_fix_hold.rpt
-check_constraints
+finish_routed_stage 9_fix
 exit

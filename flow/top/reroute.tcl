@@ -185,42 +185,92 @@ proc neighbour_nets {block places reach} {
 
 # The router keeps the wires of every net it is not given. It can still stop
 # with DRT-1231 on a pin that has no access point, on a net that was not
-# touched (runs top_eco_4 and top_eco_5, a scan flop's SE pin); that pin's
-# cell loses its nets' wires too, and the route starts again.
-proc route_incremental {block stage attempts} {
-    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        set log $::env(REPORTS_DIR)/${stage}_route_$attempt.log
-        set failed [catch {
-            tee -file $log [list detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt \
-                                -output_maze $::env(REPORTS_DIR)/${stage}_maze.log -verbose 1]
-        } message]
-        if {!$failed} {
-            puts "$stage: detailed route done in attempt $attempt"
-            return
-        }
-        # The router gives the database's name, whose bus bits keep their
-        # escaped brackets. A lazy quantifier would make the whole
-        # expression lazy in Tcl, and the name would stop at its first
-        # character (run top_fix_2).
-        set pins [regexp -all -inline {DRT-1231\] [^\n]*[Pp]in (\S+) does not have access point} \
-                      [exec cat $log]]
-        if {![llength $pins]} {
-            fail "$stage: detailed route stopped without DRT-1231: $message"
-        }
-        foreach {match pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} {
-                fail "$stage: no cell for pin $pin of DRT-1231"
-            }
-            set nets {}
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    lappend nets [$iterm getNet]
-                }
-            }
-            puts "$stage: DRT-1231 on $pin, wires of [destroy_wires $nets] nets destroyed"
-        }
+# touched (runs top_eco_4 and top_eco_5, a scan flop's SE pin). That pin's
+# cell then loses its nets' wires, and the database is written as
+# <stage>_retry.odb for route_retry.tcl to route in a new session, which
+# top.mk starts. A second route in the same session started from the
+# stopped pass's markers and ended at 673 of them (run top_fix_4), where the
+# same wires routed in a new session ended at none (run top_fix_5).
+proc route_incremental {block stage} {
+    set retry $::env(TOP_BUILD)/${stage}_retry.odb
+    set log $::env(REPORTS_DIR)/${stage}_route.log
+    set failed [catch {
+        tee -file $log [list detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt \
+                            -output_maze $::env(REPORTS_DIR)/${stage}_maze.log -verbose 1]
+    } message]
+    if {!$failed} {
+        puts "$stage: detailed route done"
+        return
     }
-    fail "$stage: detailed route still stopped after $attempts attempts"
+    # The router gives the database's name, whose bus bits keep their
+    # escaped brackets. A lazy quantifier would make the whole expression
+    # lazy in Tcl, and the name would stop at its first character (run
+    # top_fix_2).
+    set pins [regexp -all -inline {DRT-1231\] [^\n]*[Pp]in (\S+) does not have access point} \
+                  [exec cat $log]]
+    if {![llength $pins]} {
+        fail "$stage: detailed route stopped without DRT-1231: $message"
+    }
+    foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            fail "$stage: no cell for pin $pin of DRT-1231"
+        }
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        puts "$stage: DRT-1231 on $pin, wires of [destroy_wires $nets] nets destroyed"
+    }
+    write_db $retry
+    fail "$stage: detailed route stopped with DRT-1231; ${stage}_retry.odb is to be routed in a new session"
+}
+
+# ----------------------------------------------------------------------------
+# Route in a new session
+# ----------------------------------------------------------------------------
+# The database that route_incremental wrote, with the constraints read as in
+# open_routed_stage on the parasitics of the stage it started from. The
+# global route ran in the first session, whose log gives its overflow; a log
+# without that figure fails the stage in check_overflow.
+proc open_retry_stage {stage from} {
+    load_libraries
+    read_db $::env(TOP_BUILD)/${stage}_retry.odb
+    read_routed $from
+    load_constraints
+    read_routed $from
+    set log $::env(LOG_DIR)/${stage}.log
+    if {![file exists $log]} {
+        fail "$stage: no log of the first session at $log"
+    }
+    foreach {match name overflow} [regexp -all -line -inline {^overflow after (\S+): (\S+)$} \
+                                       [exec cat $log]] {
+        puts "overflow after $name in the first session: $overflow"
+        lappend ::route_overflow $name $overflow
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Checks and report of a routed stage
+# ----------------------------------------------------------------------------
+
+proc finish_routed_stage {stage} {
+    set reports $::env(REPORTS_DIR)
+    global_connect
+    check_placement -verbose -report_file_name $reports/${stage}_check_placement.rpt
+    save_stage $stage
+    check_supplies
+    check_overflow
+    check_drc $reports/${stage}_drc.rpt
+
+    extract_routed $stage
+    stage_report $stage
+    clock_report $stage
+    report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+        > $reports/${stage}_paths.rpt
+    report_checks -scenes fast -path_delay min -group_path_count 5 > $reports/${stage}_hold.rpt
+    check_constraints
 }
