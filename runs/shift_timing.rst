@@ -261,16 +261,128 @@ keeps the name as the router gives it. Neither change runs in the ECO,
 whose route had no DRT-1231, so the ECO's database was marked current by
 ``make -t`` and only the fix stage onward was run again.
 
-8. Not done
+The fix stage then ran to its route (top_fix_4). The retry after DRT-1231
+destroyed the wires of the SI pin's cell and routed again in the same
+session, but stuck at 673 markers (end-of-line keep-out, spacing and
+shorts, mostly on M1 and M2), and the stage failed on them. The next run
+(top_fix_5) wrote the database after the stop and routed it in a new
+session instead, from the same repair (3 hold buffers at endpoint pins,
+380 changed nets, no overflow). The first session's route stopped at the
+same pin after passes of 6,182 and 739 markers; the new session's route
+ended with no marker after seven passes (6,173, 747, 486, 11, 3, 3 and 0),
+so the 673 markers of top_fix_4 were those of the stopped pass, which the
+same session's second route started from. That new session then failed on
+its overflow check, since its global route had run in the first session.
+
+Commit 39326d3 makes this the flow: ``route_incremental`` makes one
+attempt and, on DRT-1231, writes ``<stage>_retry.odb``, which top.mk
+routes with ``route_retry.tcl`` in up to three new sessions. The new
+session takes the first session's overflow figure from its log. The
+scripts of top_fix_5 were an earlier form of that change, which did not
+land. The database left by top_fix_5 was routed again by the retry part
+of the fix stage's recipe at 39326d3, run once by hand (top_fix_6, 31 min
+at 14 threads): seven passes to no marker, as in top_fix_5, and a report of
+setup -4.5 ps at SS on 1 endpoint and hold -6.9 ps at FF over 3. Since
+make was not what ran it, the fix database has no line in the stage
+times; the finish stage and GDS then ran by make (top_finish_5).
+
+Two probes on the ECO's database and parasitics (8_eco, one corner a
+session, SPEF read before and after the SDC, scripts in runs/probes)
+looked at why ``llr_ready`` misses hold at FF. In llr_cone_1 the paths run
+from the input's buffer through an OR2, a hold buffer and a placement
+buffer, then through an AOI21 and one more buffer to ``llr_valid`` or an
+OR3 to ``in_ready``; the output gate's enable branches off at the hold
+buffer::
+
+    FF hold    llr_valid D      -14.3 ps
+               in_ready D       -10.9 ps
+               gate enable       +2.1 ps
+    SS setup   gate enable       +9.0 ps
+               in_ready D       +20.5 ps
+               llr_valid D      +20.9 ps
+    SS hold    llr_valid D       +5.3 ps
+
+At FF the port budget's reference register is launched at 474.8 ps, against
+a register mean of 508.8 ps, and the output stage's registers capture at
+about 545 ps through the 22 LVT buffers of the output control branch. The
+input's reference pin gets no clock reconvergence credit, so the 5%
+derates open that window on about 500 ps of latency. The second probe
+(branch_flavour_1) swapped the whole branch to another flavour::
+
+    Branch    FF hold llr_valid   FF hold in_ready   SS setup llr_valid   SS setup enable
+    LVT       -14.3 ps            -10.9 ps           +20.9 ps             +9.0 ps
+    SLVT       -0.2 ps             +3.4 ps           -27.4 ps            -33.2 ps
+    RVT       -52.1 ps            -48.7 ps          +126.8 ps           +100.2 ps
+
+A flavour swap alone meets neither check at both corners. A branch three
+stages shorter with part of it in RVT might meet both at margins near
+1 ps, read off these figures; it was not tried.
+
+8. Top sign-off on the new constraints (signoff_top_9, checks_10)
+=================================================================
+
+The full sign-off of the top on top_finish_5 (signoff_top_9, -j 11, with
+the top's pending rows taken out in its worktree so that every miss shows)
+read every register clocked in both modes and failed on four checks:
+
+=============  ===============================================================
+Check          Miss
+=============  ===============================================================
+slack          setup -0.8 ps at SS into ``in_ready`` and hold -6.4 ps at FF
+               into ``llr_valid`` (3 endpoints), in both modes, all from
+               ``llr_ready``
+electrical     slew 328.3 ps against 320 ps at one clock gate's SE pin,
+               ``g_station[4].u_lane_station.u_dispatch_gate.u_icg/SE``, at
+               every corner in both modes
+clocks         slew at TT, 15 of 9,557 clock sinks over 60 ps, worst 77.7 ps
+crossings      the reset synchronizers' inputs ``rst_n`` and ``presetn``
+               unlisted in ``shift``
+drc            one V1 corner-to-corner spacing marker (V1.S.2) at
+               (332.27, 308.78) um, on the deck's sample of 872 windows
+=============  ===============================================================
+
+The run took 1 h 33 min. LVS, IR drop (0.85% on VDD, 1.16% on VSS),
+routing, equivalence, gate-level simulation, bench, coverage and mutants
+pass, and the clock trees reach all 9,565 clock pins in both modes. The only
+signal V1 within 0.4 um of the DRC marker is that of the clock leaf net
+``clknet_leaf_336_clk_trunk_5_clk`` (probe drc_v1_1,
+runs/probes/vias_at.py); the other via was not read further, and the
+router reports no marker there.
+
+The crossings were listed for ``func`` only. With ``scan_en`` held at 1,
+the first stage's scan multiplexer hid them in ``shift``; timed, the
+inputs reach the same two-stage synchronizers in a capture cycle. Both
+entries now name both modes, and a crossings run of their own passes
+(signoff_top_10).
+
+The SE pin's slew is nearly the same at SS, TT and FF (328.3, 325.2 and
+325.6 ps), so the wire dominates it. It sits on a test enable net of 27
+clock gates in station 4, driven by the BUFx16f ``wire24763``. A probe on
+the final database at SS (se_slew_1, runs/probes/test_enable_slew.tcl)
+reads the same 328.3 ps with ``scan_en`` and ``test_mode`` held at 0 as
+with both free, so the held test controls did not hide it from the flow.
+The fix stage's repair left it over the limit, for a reason not read, and
+the finish stage's slew swap took ``wire24763`` to SLVT without bringing
+it under.
+
+The project's own scripts on the same layout (checks_10) read flat hold
+-3.2 ps at FF on ``llr_ready`` into ``llr_valid`` with setup met, 27 top
+clock pins over 60 ps (worst 79.8 ps, none in the partitions), and 10 of 42
+project targets met. Both scan simulations pass. In ``shift`` the project
+check now times ``test_mode`` to the partition pins, where its earliest
+delay reaches -266.0 ps against the budget's 0.
+
+9. Not done
 ===========
 
-The fix stage then ran to its route (top_fix_4): the retry after DRT-1231
-routed again, but stuck at 673 markers (end-of-line keep-out, spacing and
-shorts, mostly on M1 and M2), and the stage failed on them. The top's
-finish and GDS stages have therefore not run, so the top's sign-off, its flat checks and its ``shift`` sessions
-on the routed layout have not run with the new constraints, and the top's
-figures in the README still come from top_finish_4 under the former ones.
-The ``llr_ready`` hold miss at FF (section 7) is not repaired.
+The ``llr_ready`` misses, the SE pin's slew, the clock sinks' slew and
+the V1 marker are not repaired; they are rows of ``tb/pending`` with these
+figures, and with them slack, electrical and clocks read OPEN
+(signoff_top_11, which did not run drc). No ECO ran on top_finish_5. A
+branch for the output stage three stages shorter with part of it in RVT
+(section 7), a buffer that splits the test enable net, larger drivers for
+the over-slew clock sinks and a reroute of the clock net at the marker are
+the next steps, in one ECO stage.
 
 The partition's timing views are written in ``func``, where ``scan_en``
 and ``test_mode`` are held at 0, so they carry no check on those two pins,

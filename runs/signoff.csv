@@ -23,16 +23,16 @@ sdm_top,bench_cell_wait_cycles,0
 sdm_top,bench_cells_per_cycle,2
 sdm_top,bench_cycles,9907
 sdm_top,bench_llr_hold_cycles,18977
-sdm_top,cell_area_um2,8306.15
+sdm_top,cell_area_um2,8548.09
 sdm_top,core_area_um2,420044
 sdm_top,die_area_um2,433306
-sdm_top,excepted_endpoints,1032
-sdm_top,exceptions,11
-sdm_top,hold_slack_ns,0.001579
+sdm_top,excepted_endpoints,20396
+sdm_top,exceptions,10
+sdm_top,hold_slack_ns,-0.006443
 sdm_top,max_delays_ns,14.943
 sdm_top,period_ns,0.943
-sdm_top,power_mw,263.074
-sdm_top,setup_slack_ns,-0.001734
+sdm_top,power_mw,266.869
+sdm_top,setup_slack_ns,-0.0008
 sdm_top,synth_cells,41125
-sdm_top,timed_endpoints,43013
-sdm_top,wire_length_um,1.18209e+06
+sdm_top,timed_endpoints,52678
+sdm_top,wire_length_um,1.18778e+06

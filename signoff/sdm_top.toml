@@ -58,15 +58,15 @@ reason = "request, acknowledge and busy levels of the four-phase handshake, and 
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.meta"]
-modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the core's reset synchronizer"
+modes = ["func", "shift"]
+reason = "rst_n is asserted asynchronously and released through the core's reset synchronizer; in shift the scan multiplexer of the first stage selects the chain while scan_en is 1, and in a capture cycle rst_n reaches the same two stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset.meta"]
-modes = ["func"]
-reason = "presetn is asserted asynchronously and released through the APB side's reset synchronizer"
+modes = ["func", "shift"]
+reason = "presetn is asserted asynchronously and released through the APB side's reset synchronizer; in shift the scan multiplexer of the first stage selects the chain while scan_en is 1, and in a capture cycle presetn reaches the same two stages"
 
 [[crossing]]
 scheme = "qualified"

@@ -9,9 +9,9 @@ channel estimate from interpolated pilots. It is built in ASAP7 as eight
 hardened map-bank partitions (`sdm_mapbank`, each with one lane and one bank
 of sixteen 256x64 SRAMs) around a central spine in the top level `sdm_top`.
 
-![Routed sdm_top](runs/top_finish_4.png)
+![Routed sdm_top](runs/top_finish_5.png)
 
-The routed top of run top_finish_4 (commit e8b5978), 658.26 um square. The
+The routed top of run top_finish_5 (commit 39326d3), 658.26 um square. The
 picture is drawn from the top's own database, so the eight partitions appear
 as green blocks, with the spine's registers in orange and its other cells in
 blue. The partition's own routed layout is runs/mapbank_route.png (run
@@ -37,20 +37,20 @@ so they are estimates.
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Clock, partition | 943 ps, setup at SS, hold at FF and SS, in both modes | func setup +0.5 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS; shift setup +1,391.6 ps at SS, hold +6.8 ps at FF and +24.6 ps at SS | signoff_mapbank_8 (85bfafe) |
-| Clock, top | 943 ps, setup at SS, hold at FF and SS | setup -1.7 ps at SS on 2 smoother paths, hold met at every corner (+1.6 ps at FF) | signoff_top_7 (3a13e84) |
-| Clock uncertainty | setup 28 ps, hold 8 ps | 28 ps and 8 ps on both clocks in both modes, sign-off's sdc check passes at both levels | signoff_mapbank_3 (7a1ab8c), signoff_top_7 (3a13e84) |
+| Clock, top | 943 ps, setup at SS, hold at FF and SS | setup -0.8 ps at SS on 1 endpoint and hold -6.4 ps at FF on 3, in both modes, all from `llr_ready` into the output stage; every other endpoint met | signoff_top_9 (39326d3) |
+| Clock uncertainty | setup 28 ps, hold 8 ps | 28 ps and 8 ps on both clocks in both modes, sign-off's sdc check passes at both levels | signoff_mapbank_3 (7a1ab8c), signoff_top_9 (39326d3) |
 | Lookup round trip | at most 8 cycles to the farthest bank | 8 cycles from every lane to every bank | `make bench-x` on the frozen RTL (c8776bd), passing in CI run ci_3a13e84 (3a13e84) |
-| Throughput | at least 1.9 cells per cycle | 2 cells per cycle on the sustained workload | signoff_top_7, bench (3a13e84) |
-| Partition utilization and layers | 53%, signals on M1 to M6 | 54.4% routed, signals on M2 to M6 | checks_8 (3a13e84), signoff_mapbank_3 (7a1ab8c) |
-| Die and channels | square, channels at most 12 um, signals up to M7, power on M8 and M9 | 658.26 um square, channels 11.93 to 11.98 um, signals on M2 to M7, mesh on M8 and M9 | checks_8 (3a13e84), signoff_top_7 (3a13e84) |
-| SLVT share | at most 32% of cells | 18.6% in the partition, 8.3% in the top, 17.6% over the die | checks_8 (3a13e84) |
-| Static IR drop | 3% per rail, 0.5% in a partition and 2.5% on the top | partition 0.28% at worst, top 1.01% and 0.98% | signoff_mapbank_8 (85bfafe), signoff_top_7 (3a13e84) |
-| Partition port budgets in every placement | 60% of the period outside, earliest delay at least 0, boundary clocks within 47 ps of their mean | fail at every copy, earliest delay down to -52.7 ps, latest 614.2 ps against 565.8 ps, boundary clocks 71.2 ps at SS and 52.9 ps at FF | checks_8 (3a13e84) |
-| Flat timing | setup and hold met at SS and FF in both modes, extracted | setup -1.7 ps at SS on the 2 smoother paths, hold -3.2 ps at FF on 20 `lke_entry` inputs of `u_part0` | checks_9 (f262755) |
-| Clock slew | 60 ps at every clock pin at SS (both SDCs) | 302 pins over, worst 142.7 ps at the top's leaf buffers, 70.6 ps at the SRAM clock gates, 104.2 ps at `u_part0`'s clock port buffer | checks_9 (f262755) |
+| Throughput | at least 1.9 cells per cycle | 2 cells per cycle on the sustained workload | signoff_top_9, bench (39326d3) |
+| Partition utilization and layers | 53%, signals on M1 to M6 | 54.4% routed, signals on M2 to M6 | checks_10 (2713747), signoff_mapbank_3 (7a1ab8c) |
+| Die and channels | square, channels at most 12 um, signals up to M7, power on M8 and M9 | 658.26 um square, channels 11.93 to 11.98 um, signals on M2 to M7, mesh on M8 and M9 | checks_10 (2713747), signoff_top_9 (39326d3) |
+| SLVT share | at most 32% of cells | 18.7% in the partition, 7.7% in the top, 17.6% over the die | checks_10 (2713747) |
+| Static IR drop | 3% per rail, 0.5% in a partition and 2.5% on the top | partition 0.28% at worst, top 0.85% on VDD and 1.16% on VSS | signoff_mapbank_8 (85bfafe), signoff_top_9 (39326d3) |
+| Partition port budgets in every placement | 60% of the period outside, earliest delay at least 0, boundary clocks within 47 ps of their mean | fail at every copy but `u_part5` at SS in `func`: earliest delay down to -29.3 ps in `func` and -266.0 ps on `test_mode` in `shift`, latest 581.3 ps against 565.8 ps; boundary clocks 60.0 ps at SS and 41.1 ps at FF | checks_10 (2713747) |
+| Flat timing | setup and hold met at SS and FF in both modes, extracted | setup +0.2 ps at SS, hold -3.2 ps at FF on `llr_ready` into `llr_valid` (2 endpoints), in both modes | checks_10 (2713747) |
+| Clock slew | 60 ps at every clock pin at SS (both SDCs) | 27 top pins over, worst 79.8 ps at FF at register clock pins; partition pins within 60 ps (49.3 ps) | checks_10 (2713747) |
 | Sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, every register timed in both modes, on the layout of run mapbank_k2 | signoff_mapbank_8 (85bfafe) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, slack and electrical fail | signoff_top_7 (3a13e84) |
-| Sign-off scripts | every script passes | flat timing, project targets (8 of 42) and clock slew fail, both scan simulations pass | checks_9 (f262755) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; slack, electrical (one SE pin's slew), clocks (slew at TT), drc (one V1 marker) and crossings fail; crossings pass with both modes listed (signoff_top_10), and the rest is on the pending list | signoff_top_9 (39326d3) |
+| Sign-off scripts | every script passes | flat timing, project targets (10 of 42 met) and clock slew fail, both scan simulations pass | checks_10 (2713747) |
 
 The design is not signed off.
 
@@ -64,7 +64,7 @@ Closed:
   writes to `tests/cases/`.
 * The RTL of both levels, frozen at commit 34ffc39 (specification, section
   13). Sign-off's bench, coverage and mutant checks pass at both levels
-  (signoff_mapbank_3, signoff_top_7).
+  (signoff_mapbank_3, signoff_top_9).
 * The partition, built from a fresh clone with an empty build folder,
   routed to GDS with no marker and signed off (runs mapbank_k2 and
   signoff_mapbank_8, 85bfafe). Its SRAM clocks meet the flow's 50 ps window.
@@ -77,83 +77,69 @@ Closed:
   them at their pins. `make handoff` reads every written SDC back and
   stops on a register without a rising clock arrival, and
   `make test-handoff` shows that check failing on a held SE or enable
-  (runs/shift_timing.rst).
-* The top routed with no marker through its ECO, fix and finish stages to
-  GDS (run top_finish_4), where sign-off passes DRC on the deck's sample,
-  LVS, IR drop, equivalence, routing and gate-level simulation
-  (signoff_top_7).
-* Every scan chain of both final netlists shifts in simulation (checks_9).
+  (runs/shift_timing.rst). The top's sign-off on its layout built under
+  these constraints clocks all 9,565 spine registers in both modes
+  (signoff_top_9).
+* The top, built from a fresh clone on the partition's views, routed
+  with no overflow and no router marker through its ECO, fix and finish
+  stages to GDS (runs top_grt_5 to top_finish_5, 39326d3), where sign-off
+  passes LVS, IR drop, equivalence, routing, gate-level simulation, bench,
+  coverage and mutants (signoff_top_9).
+* Every scan chain of both final netlists shifts in simulation (checks_10).
 * `make handoff` collects the hand-off views of both levels
   (doc/integration.rst).
 
-Open:
+Open (each sign-off miss of the top is a row of `tb/pending`; with those
+rows, slack, electrical and clocks read OPEN and crossings and parasitics
+pass in signoff_top_11, which did not run drc):
 
-* The top is not yet laid out to GDS on the shift constraints and their
-  hold repair, so its sign-off has not run with them, and the top figures
-  above were measured under the former constraints. A clean build of the
-  top on mapbank_k2's views (runs top_grt_5 to top_eco_8, commits f9d23b8
-  and 57146b2) has routed with no overflow and no marker and taken its ECO:
-  setup -11.8 ps at SS over 42 endpoints and hold -14.5 ps at FF on
-  `llr_ready` into `llr_valid` (top_eco_8). Its fix stage stopped twice on
-  the parsing of a router error (top_fix_2, fixed in 3c1c1ef); run again,
-  its route stuck at 673 markers (top_fix_4, 3c1c1ef), so finish and GDS have not
-  run. Every spine
-  register is clocked in `shift` at the clock tree and global route stages,
-  and the scan SI pins meet hold there (shift_hold_4 and 5).
+* `llr_ready` into the output stage: setup -0.8 ps at SS into `in_ready`
+  and hold -6.4 ps at FF into `llr_valid` over 3 endpoints, in both modes
+  (signoff_top_9, 39326d3); flat timing reads hold -3.2 ps (checks_10).
+  Under the 5% derates the port budget's reference register launches
+  about 34 ps before the register mean at FF and the output stage captures
+  about 36 ps after it, and added delay costs about 2.4 times as much setup
+  at SS as it gives hold at FF. Swapping the output control branch to SLVT
+  or RVT meets neither check at both corners (llr_cone_1 and
+  branch_flavour_1); a shorter branch partly in RVT was not tried
+  (runs/shift_timing.rst, section 7).
+* Slew 328.3 ps against 320 ps at one clock gate SE pin, at the end of a
+  test enable net of 27 gates behind one BUFx16f, at every corner
+  (signoff_top_9); the same with the test controls held or free
+  (se_slew_1).
+* Clock slew at TT, 15 of 9,557 sinks over 60 ps, worst 77.7 ps
+  (signoff_top_9); flat, 27 top clock pins over at SS and FF, worst
+  79.8 ps, and none in the partitions (checks_10).
+* One V1 corner-to-corner spacing marker (V1.S.2) at (332.27, 308.78) um,
+  by a clock leaf net's via, on the 872 windows of the deck's sample
+  (signoff_top_9, drc_v1_1); the router reports none.
+* Boundary clocks and port budgets: 10 of 42 project targets met
+  (checks_10). Boundary clocks are 60.0 ps from their mean at SS against
+  47 ps (`u_part7`); earliest delays at the partition pins go down to
+  -29.3 ps in `func`, and `test_mode`, now timed in `shift`, to -266.0 ps.
+* No ECO ran on top_finish_5, so the misses above stand on its layout. The
+  ECO and fix stages route only changed nets, but the router's passes
+  still work the whole die, so each takes 25 to 45 minutes at 14 threads
+  (top_fix_5, top_fix_6).
+* The fix stage of top_finish_5 was routed by the retry part of its make
+  recipe, run once by hand on the database that top_fix_5's first session
+  wrote (top_fix_6); a clean build runs that part through make.
 * The SDC picks the port budgets' reference register when it is read.
   Sign-off picks it one corner a session with the parasitics read first
   (ref_order_2, on the partition). The top's ECO, fix and finish stages
-  now read the SPEF before the SDC (08a2547); its global route and route
-  stages still read the SDC first, which moved `llr_ready`'s reference by
-  12.5 ps at FF (ref_order_1). The flow loads both corners in one session
-  and so picks one register for both, where sign-off picks one a corner.
+  read the SPEF before the SDC (08a2547); its global route and route
+  stages still read the SDC first (ref_order_1). The flow loads both
+  corners in one session and so picks one register for both, where
+  sign-off picks one a corner.
 * The partition's views are written in `func`, where `scan_en` and
   `test_mode` are held at 0, so they carry no check on those two pins
   (`scan_in` has setup and hold checks and `scan_out` a clock arc, read
   in the slow view of mapbank_k2). At the top only flat timing judges the
   paths from the test controls to the partition pins.
-* The committed top layout is still that of run top_finish_4, and the
-  figures above come from it.
-* Top setup: -1.7 ps at SS on 2 smoother paths on the committed layout
-  (signoff_top_7, 3a13e84), whose cause is the tree's skew
-  (runs/smoother_path.rst). The input `llr_ready`, -123.0 ps at the clock
-  tree stage on 96551f9 (clean_s13_top), meets setup there on 9ce1658
-  (+3.7 ps worst at SS, clean_s14_top). Its hold at FF is not repaired:
-  timed one corner a session as sign-off does, the routed top of
-  top_route_6 reads -15.4 ps into `llr_valid` at FF with +16.7 ps of setup
-  at SS (route_corner_1, 08a2547), and neither added delay nor a uniform shift of
-  the output stage's clock trades that well enough (reasoned, not run;
-  runs/shift_timing.rst, section 7).
-* Top slew, 354.0 ps against 320 ps at the far ends of 4 long spine wires
-  on the committed layout (signoff_top_7, 3a13e84). The SDC on main limits every
-  pin, and placement repairs long wires (top_tree_3, 8c6d251: 544 slew and 156 wire
-  repairs); not yet routed.
-* Flat hold, -3.2 ps at FF on 20 `lke_entry` inputs of `u_part0` on the
-  committed layout (checks_9, f262755), whose views drove `clk` with a step. The
-  views on main carry the partition SDC's 30 ps edge; not yet read flat on
-  a routed top.
-* Boundary clocks and port budgets fail on the committed layout (71.2 ps
-  at SS, checks_8, 3a13e84). On the clean placement of 9ce1658 with the
-  tree of ac95530, 7 of 8 copies are within 47 ps at SS, `u_part1` at
-  49.1 ps, and all 8 within 30 ps at FF (checks_19, placement estimate at
-  the top; runs/clock_tree.rst, section 11). At global route the
-  partitions' clock pins came 43 ps before the register mean at SS,
-  against 21 ps after the clock tree stage (clean_s14_top), so the copies'
-  balance moves from the estimate to the routed wires. The port budgets are not read.
-* Clock slew, 302 pins over 60 ps on the committed layout (checks_9,
-  f262755). The partition of mapbank_k2 passes sign-off's 60 ps clock-path
-  limit (signoff_mapbank_8, 85bfafe), and no clock pin of either level is
-  over 60 ps on the clean placement's trees at placement estimate (top
-  worst 47.4 ps, checks_19, ac95530).
-* The incremental ECO is not measured to its end. With only the changed
-  nets and those of abutting cells (711 and 679 nets), the router's first
-  pass on the committed layout's ECO database still took as much CPU as a
-  full route's first pass (6 h 49 min against 7 h 04 min) and ended with
-  7,935 markers against 22,397 (top_fix_test_2, 2274fa3): the pass works
-  every region of the die, so the gain can come only from fewer passes.
 * `make signoff` has not run end to end: the partition's half ran from a
-  clean checkout (mapbank_k2 and signoff_mapbank_8, 85bfafe), the top's has
-  not.
+  clean checkout (mapbank_k2 and signoff_mapbank_8, 85bfafe), and the
+  top's sign-off and scripts ran on the top's stages as built here
+  (signoff_top_9, checks_10).
 * The sign-off command times the top by the views as given, so its hold
   slack leaves out the early copies, and flat timing alone measures the
   partitions' earliest paths at the top.
@@ -202,6 +188,12 @@ kept in a stamp per stage under `build/mapbank/stamps/` and
 `build/top/stamps/`, so a new checkout of the same commit redoes nothing.
 Each stage that completes appends its name, start and end time, seconds and
 commit to `stage_times.txt` in its level's folder.
+
+The top's ECO and fix stages route only the nets that their repair changed.
+When the router stops on a pin without an access point (DRT-1231), the stage
+writes its database as `<stage>_retry.odb` and fails, and make routes that
+database with `flow/top/route_retry.tcl` in up to three new sessions, logged
+as `<stage>_retry_<n>`.
 
 ## Tools
 
