@@ -7,17 +7,7 @@
 # RVT, in the same session, and prints the slack of the llr_ready endpoints
 # after each swap. The database is not written.
 
-source [file dirname [file dirname [file dirname [file normalize [info script]]]]]/flow/top/common.tcl
-set corner $::env(PROBE_CORNER)
-set ::env(CORNERS) $corner
-load_libraries
-read_db $::env(PROBE_ODB)
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-read_spef $::env(PROBE_SPEF)
-load_constraints
-read_spef $::env(PROBE_SPEF)
-set_propagated_clock [all_clocks]
+source [file dirname [file normalize [info script]]]/open_probe.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain {}

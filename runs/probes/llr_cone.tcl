@@ -7,17 +7,7 @@
 # parasitics. The SPEF is read before and after the SDC, as sign-off reads
 # them, so that the port budgets' reference register is picked on the wires.
 
-source [file dirname [file dirname [file dirname [file normalize [info script]]]]]/flow/top/common.tcl
-set corner $::env(PROBE_CORNER)
-set ::env(CORNERS) $corner
-load_libraries
-read_db $::env(PROBE_ODB)
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
-read_spef $::env(PROBE_SPEF)
-load_constraints
-read_spef $::env(PROBE_SPEF)
-set_propagated_clock [all_clocks]
+source [file dirname [file normalize [info script]]]/open_probe.tcl
 puts "=== corner $corner"
 puts "mean clk [mean_clock_arrival clk]"
 foreach delay {min max} {

@@ -6,16 +6,7 @@
 # slew limit check of the clock gates' SE pins, first with the SDC's func
 # values (scan_en and test_mode held at 0), then with both ports free.
 
-source [file dirname [file dirname [file dirname [file normalize [info script]]]]]/flow/top/common.tcl
-set corner $::env(PROBE_CORNER)
-set ::env(CORNERS) $corner
-load_libraries
-read_db $::env(PROBE_ODB)
-set ::clock_tree_built 1
-read_spef $::env(PROBE_SPEF)
-load_constraints
-read_spef $::env(PROBE_SPEF)
-set_propagated_clock [all_clocks]
+source [file dirname [file normalize [info script]]]/open_probe.tcl
 
 set se_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] {
