@@ -64,7 +64,7 @@ Closed:
   writes to `tests/cases/`.
 * The RTL of both levels, frozen at commit 34ffc39 (specification, section
   13). Sign-off's bench, coverage and mutant checks pass at both levels
-  (signoff_mapbank_3, signoff_top_9).
+  (signoff_mapbank_3, 7a1ab8c; signoff_top_9, 39326d3).
 * The partition, built from a fresh clone with an empty build folder,
   routed to GDS with no marker and signed off (runs mapbank_k2 and
   signoff_mapbank_8, 85bfafe). Its SRAM clocks meet the flow's 50 ps window.
@@ -79,51 +79,53 @@ Closed:
   `make test-handoff` shows that check failing on a held SE or enable
   (runs/shift_timing.rst). The top's sign-off on its layout built under
   these constraints clocks all 9,565 spine registers in both modes
-  (signoff_top_9).
+  (signoff_top_9, 39326d3).
 * The top, built from a fresh clone on the partition's views, routed
   with no overflow and no router marker through its ECO, fix and finish
   stages to GDS (runs top_grt_5 to top_finish_5, 39326d3), where sign-off
   passes LVS, IR drop, equivalence, routing, gate-level simulation, bench,
-  coverage and mutants (signoff_top_9).
-* Every scan chain of both final netlists shifts in simulation (checks_10).
+  coverage and mutants (signoff_top_9, 39326d3).
+* Every scan chain of both final netlists shifts in simulation (checks_10,
+  2713747).
 * `make handoff` collects the hand-off views of both levels
   (doc/integration.rst).
 
 Open (each sign-off miss of the top is a row of `tb/pending`; with those
 rows, slack, electrical and clocks read OPEN and crossings and parasitics
-pass in signoff_top_11, which did not run drc):
+pass in signoff_top_11 (39326d3 with the new rows), which did not run drc):
 
 * `llr_ready` into the output stage: setup -0.8 ps at SS into `in_ready`
   and hold -6.4 ps at FF into `llr_valid` over 3 endpoints, in both modes
-  (signoff_top_9, 39326d3); flat timing reads hold -3.2 ps (checks_10).
+  (signoff_top_9, 39326d3); flat timing reads hold -3.2 ps (checks_10,
+  2713747).
   Under the 5% derates the port budget's reference register launches
   about 34 ps before the register mean at FF and the output stage captures
   about 36 ps after it, and added delay costs about 2.4 times as much setup
   at SS as it gives hold at FF. Swapping the output control branch to SLVT
   or RVT meets neither check at both corners (llr_cone_1 and
-  branch_flavour_1); a shorter branch partly in RVT was not tried
+  branch_flavour_1, 89cbd91); a shorter branch partly in RVT was not tried
   (runs/shift_timing.rst, section 7).
 * Slew 328.3 ps against 320 ps at one clock gate SE pin, at the end of a
   test enable net of 27 gates behind one BUFx16f, at every corner
-  (signoff_top_9); the same with the test controls held or free
-  (se_slew_1).
+  (signoff_top_9, 39326d3); the same with the test controls held or free
+  (se_slew_1, 39326d3).
 * Clock slew at TT, 15 of 9,557 sinks over 60 ps, worst 77.7 ps
-  (signoff_top_9); flat, 27 top clock pins over at SS and FF, worst
-  79.8 ps, and none in the partitions (checks_10).
+  (signoff_top_9, 39326d3); flat, 27 top clock pins over at SS and FF,
+  worst 79.8 ps, and none in the partitions (checks_10, 2713747).
 * One V1 corner-to-corner spacing marker (V1.S.2) at (332.27, 308.78) um,
   by a clock leaf net's via, on the 872 windows of the deck's sample
-  (signoff_top_9, drc_v1_1); the router reports none.
+  (signoff_top_9 and drc_v1_1, 39326d3); the router reports none.
 * Boundary clocks and port budgets: 10 of 42 project targets met
-  (checks_10). Boundary clocks are 60.0 ps from their mean at SS against
-  47 ps (`u_part7`); earliest delays at the partition pins go down to
+  (checks_10, 2713747). Boundary clocks are 60.0 ps from their mean at
+  SS against 47 ps (`u_part7`); earliest delays at the partition pins go down to
   -29.3 ps in `func`, and `test_mode`, now timed in `shift`, to -266.0 ps.
 * No ECO ran on top_finish_5, so the misses above stand on its layout. The
   ECO and fix stages route only changed nets, but the router's passes
   still work the whole die, so each takes 25 to 45 minutes at 14 threads
-  (top_fix_5, top_fix_6).
+  (top_fix_5, 89cbd91 with uncommitted changes; top_fix_6, 39326d3).
 * The fix stage of top_finish_5 was routed by the retry part of its make
   recipe, run once by hand on the database that top_fix_5's first session
-  wrote (top_fix_6); a clean build runs that part through make.
+  wrote (top_fix_6, 39326d3); a clean build runs that part through make.
 * The SDC picks the port budgets' reference register when it is read.
   Sign-off picks it one corner a session with the parasitics read first
   (ref_order_2, on the partition). The top's ECO, fix and finish stages
@@ -139,7 +141,7 @@ pass in signoff_top_11, which did not run drc):
 * `make signoff` has not run end to end: the partition's half ran from a
   clean checkout (mapbank_k2 and signoff_mapbank_8, 85bfafe), and the
   top's sign-off and scripts ran on the top's stages as built here
-  (signoff_top_9, checks_10).
+  (signoff_top_9, 39326d3; checks_10, 2713747).
 * The sign-off command times the top by the views as given, so its hold
   slack leaves out the early copies, and flat timing alone measures the
   partitions' earliest paths at the top.
